@@ -1,0 +1,519 @@
+Mallorca-ESM sampler interface
+==============================
+
+This document gives everything that can be seen at the ports and through the
+registers of the sampler (``esm_sampler``) and of its correlator tile
+(``esm_tile``). The testbench and the reference model are written from it.
+Where two requests can meet on one address or resource, the outcome is given,
+or the order is stated to be free.
+
+Conventions
+-----------
+
+Cycle *n* of ``clk`` is the period that begins at rising edge *n*. A value
+presented in cycle *n* is captured at edge *n+1*. Samples are 8-bit two's
+complement. Lane *k* of a 64-bit window occupies bits ``[8k+7:8k]``. The
+interleaved stream is s[8n+k] = lane *k* of the window presented in cycle *n*.
+
+sign(x) is +1, 0 or -1. sat8(x) clamps to -128..127. ``>>>`` is an arithmetic
+shift right. A register field that is not listed reads 0 and ignores writes.
+
+Ports of ``esm_sampler``
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - compute clock, 133 MHz (7.518 ns), divided from the converter clock
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - compute reset, active low
+   * - ``adc_data``
+     - 64
+     - in
+     - ``clk``
+     - one sample per lane every cycle
+   * - ``adc_valid``
+     - 1
+     - in
+     - ``clk``
+     - the window on ``adc_data`` is valid
+   * - ``adc_trim``
+     - 48
+     - out
+     - ``clk``
+     - converter delay trims, lane *k* in ``[6k+5:6k]``, straight from flip-flops
+   * - ``cs_data``
+     - 64
+     - out
+     - ``clk``
+     - corrected window, straight from flip-flops
+   * - ``cs_valid``
+     - 1
+     - out
+     - ``clk``
+     - ``cs_data`` holds a valid window
+   * - ``cfg_clk``
+     - 1
+     - in
+     -
+     - configuration clock, 50 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - async
+     - configuration reset, active low
+   * - ``cfg_req``
+     - 1
+     - in
+     - ``cfg_clk``
+     - request level
+   * - ``cfg_write``
+     - 1
+     - in
+     - ``cfg_clk``
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - 16
+     - in
+     - ``cfg_clk``
+     - word address
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - ``cfg_clk``
+     - write data
+   * - ``cfg_ack``
+     - 1
+     - out
+     - ``cfg_clk``
+     - acknowledge level, straight from a flip-flop
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - ``cfg_clk``
+     - read data, valid while ``cfg_ack`` is high after a read, straight from flip-flops
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 0 in functional operation; 1 opens every clock gate
+   * - ``scan_enable``
+     - 1
+     - in
+     - static
+     - 0 in functional operation; 1 shifts the scan chains
+   * - ``scan_in``
+     - 8
+     - in
+     - ``clk``
+     - scan chain inputs (chain 7 is the ``cfg_clk`` chain)
+   * - ``scan_out``
+     - 8
+     - out
+     - ``clk``
+     - scan chain outputs; 0 in the RTL until scan is inserted
+
+The testbench holds ``test_mode``, ``scan_enable`` and ``scan_in`` at 0.
+
+Corrected-sample path
+---------------------
+
+A window presented on ``adc_data`` with ``adc_valid`` in cycle *n* appears on
+``cs_data`` with ``cs_valid`` in cycle *n+5*. The latency is fixed at five
+cycles, with or without gaps in ``adc_valid``. An invalid window gives
+``cs_valid`` = 0 and ``cs_data`` = 0 five cycles later. Nothing stalls.
+
+The path holds five registers, and every consumer takes the corrected window
+from the fourth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - holds in cycle
+     - contents
+   * - 1, input
+     - *n+1*
+     - x = lane sample, valid
+   * - 2, subtract
+     - *n+2*
+     - d = (x << 4) - offset, 13 bits signed, with the offset applied in cycle *n+1*
+   * - 3, partial product
+     - *n+3*
+     - partial products of d and the gain applied in cycle *n+2*
+   * - 4, corrected
+     - *n+4*
+     - y = sat8((d * gain + 2^14) >>> 15), valid, window flags
+   * - 5, output
+     - *n+5*
+     - ``cs_data`` = y, ``cs_valid`` = valid
+
+The offset is signed Q8.4 (12 bits) and the gain unsigned Q1.11 (12 bits,
+0x800 = 1.0). The product d * gain is exact (25 bits signed), and adding 2^14
+before the shift rounds half up. While stage 4 holds an invalid window, y is 0.
+
+Stage 4 feeds the tiles, the histograms, the snapshot buffers and both loops
+in cycle *n+4*. The loops' new values are therefore applied to later windows
+as follows: an offset step caused by the window of cycle *n* first changes the
+window of cycle *n+4*, and a gain step caused by the window of cycle *n* first
+changes the window of cycle *n+3*.
+
+Offset and gain loops
+---------------------
+
+Lane 0 is the reference. Its offset and gain are the values written to
+``OFFSET0`` and ``GAIN0``. Each of lanes 1 to 7 has an offset integrator
+O\ :sub:`k` (20 bits signed) and a gain integrator G\ :sub:`k` (20 bits
+unsigned). The applied values are O\ :sub:`k` >>> 8 and G\ :sub:`k` >> 8, so
+the integrators keep 8 bits below the applied value.
+
+At edge *n+5*, for a valid window in stage 4 in cycle *n+4*, and for each lane
+*k* from 1 to 7 whose bit in ``LMS_CONTROL.freeze`` is 0:
+
+- if ``LMS_CONTROL.offset_enable`` is 1, O\ :sub:`k` = clamp(O\ :sub:`k` +
+  sign(y\ :sub:`k` - y\ :sub:`0`) * 2^offset_shift, -2^19, 2^19 - 1),
+- if ``LMS_CONTROL.gain_enable`` is 1, G\ :sub:`k` = clamp(G\ :sub:`k` +
+  sign(\|y\ :sub:`0`\| - \|y\ :sub:`k`\|) * 2^gain_shift, 0, 2^20 - 1).
+
+The offset is subtracted, so a lane that reads high raises its offset. The
+gain multiplies, so a lane that reads strong lowers its gain. \|y\| of -128 is
+128. Writing ``OFFSETk`` sets O\ :sub:`k` to the written 12 bits followed by 8
+zero bits, and writing ``GAINk`` sets G\ :sub:`k` likewise. A write and a loop
+step in the same cycle leave the written value. Reads return the applied
+value. Reset gives offset 0 and gain 0x800 on every lane.
+
+Skew loop
+---------
+
+The skew loop estimates for each of lanes 1 to 7 whether the lane samples
+early or late against its neighbours. A larger trim makes the converter of
+that lane sample later. Lane 0's trim stays as written.
+
+In every cycle, with stage 4 holding window *w* (valid bit v\ :sub:`w`) and
+the loop keeping the previous cycle's window *p* (valid bit v\ :sub:`p`), and
+with s\ :sub:`k` = sign(y\ :sub:`k`):
+
+- for *k* from 1 to 6, if v\ :sub:`w`: A\ :sub:`k` += s\ :sub:`k`\ (w) s\ :sub:`k+1`\ (w) - s\ :sub:`k-1`\ (w) s\ :sub:`k`\ (w),
+- for lane 7, if v\ :sub:`p`: A\ :sub:`7` += (v\ :sub:`w` ? s\ :sub:`7`\ (p) s\ :sub:`0`\ (w) : 0) - s\ :sub:`6`\ (p) s\ :sub:`7`\ (p).
+
+Lane 7's later neighbour is lane 0 of the next cycle, so its pairs are counted
+one cycle late, and a pair counts only when both of its samples are valid.
+After this cycle's sums are added, if v\ :sub:`w` is 1 the period counter
+advances. When it reaches 2^N (N = ``SKEW_CONTROL.log2_period``), every lane
+from 1 to 7 with A\ :sub:`k` > T lowers its trim by one (not below 0), every
+lane with A\ :sub:`k` < -T raises it by one (not above 63), where T =
+``SKEW_THRESHOLD``, and the sums and the counter restart from 0. The trims
+change at the edge that ends that cycle.
+
+A\ :sub:`k` is 18 bits signed. While ``SKEW_CONTROL.enable`` is 0, the sums,
+the counter and the previous window are held at 0. Writing ``TRIMk`` sets the
+trim, and a write wins over a loop step in the same cycle. Trims reset to 32.
+``adc_trim`` shows the trims directly.
+
+Windows and the histograms
+--------------------------
+
+Each lane has a histogram of 256 bins of 32 bits, bin = y XOR 0x80, so bin 0
+counts -128 and bin 255 counts 127. The window controller runs the
+histograms and frames the correlator windows. Its states are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - what happens
+     - next
+   * - clear
+     - writes 0 to all 256 bins of every lane, one bin a cycle (about 260 cycles)
+     - count if a window was started, else idle
+   * - idle
+     - nothing is counted; bin reads are served
+     - clear on ``COMMAND.start``
+   * - count
+     - counts valid windows until ``WINDOW_LENGTH`` of them have been counted
+     - scan, or after an overrun clear (continuous) or idle
+   * - scan
+     - reads all 256 bins of all eight lanes and finds each lane's largest bin
+     - clear (continuous) or idle
+
+The controller enters clear after every release of ``rst_n``, and every
+window begins with a clear, so a window never counts samples from before
+its start. Samples that reach stage 4 outside the count state are not
+counted in the histograms.
+
+In count, every valid window in stage 4 is counted. The first counted window
+carries ``first`` to the tiles. The window that brings the count to
+``WINDOW_LENGTH`` (0 acts as 1) is the last one. If ``STATUS.results_ready``
+is 0 in that cycle, it carries ``last`` and the controller goes to scan. If
+``results_ready`` is 1, the window carries no ``last``, ``OVERRUN_COUNT``
+advances, the scan is skipped and the maxima and tile results are left as
+they were. After a scan, the maxima are written, ``results_ready`` is set and
+``WINDOW_COUNT`` advances. With ``CONTROL.continuous`` set, the controller
+then starts the next window at once (clear, then count); otherwise it goes to
+idle.
+
+The scan finds for each lane the largest count and the lowest bin that holds
+it. ``COMMAND.abort`` ends a count or scan at once and goes to idle; the bins
+keep their counts and nothing else changes. An abort during a clear lets the
+clear finish and then goes to idle. ``COMMAND.start`` outside idle is ignored.
+
+A bin read through the register port is served only in idle. In any other
+state it returns 0xFFFFFFFF at once and leaves the SRAM alone; firmware tells
+this from a full bin by ``STATUS.histogram_busy``.
+
+Correlator tiles
+----------------
+
+Tile *t* (``tile_index`` = *t*) accumulates lags L = t * LAGS + j for j =
+0 .. LAGS-1, with LAGS = 4, so the block covers lags 0 to 15. For every window
+*n* that it receives and every lane *k*, it adds s[8n+k] * s[8n+k-L] for each
+of its lags, a product counting only when both samples are valid. Invalid
+windows enter the history as zeros with valid 0, so a lag always spans exactly
+L sample periods. Products are signed 8x8. The accumulators are 44 bits
+signed and saturate at -2^43 and 2^43-1 at every addition.
+
+The products of a window that carries ``first`` replace the accumulator
+contents instead of adding to them. When the products of a window that
+carries ``last`` have been added (a window can carry both), each result
+register takes its accumulator. Result registers reset to 0 and otherwise
+hold until the next ``last``. Lags reach back across a window start into
+earlier valid samples, because the stream is continuous.
+
+Register port
+-------------
+
+The port is a four-phase level handshake on ``cfg_clk``:
+
+1. The host sets ``cfg_write``, ``cfg_addr`` and, for a write, ``cfg_wdata``,
+   and raises ``cfg_req``. It holds all of them until ``cfg_ack`` is high.
+2. The block performs the access in the compute domain and raises
+   ``cfg_ack``. After a read, ``cfg_rdata`` holds the data while ``cfg_ack``
+   is high.
+3. The host lowers ``cfg_req``. The block lowers ``cfg_ack`` once the
+   compute domain has seen the request fall.
+4. The host raises ``cfg_req`` again only after ``cfg_ack`` is low.
+
+Every address is acknowledged. An access takes about three ``cfg_clk`` and
+three ``clk`` cycles each way. A write takes effect in the compute domain at
+one edge between the rise of ``cfg_req`` and the rise of ``cfg_ack``; which
+edge, relative to the sample stream, is free.
+
+Registers
+---------
+
+Word addresses. RW registers read back what was written unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x45534D01
+     - block identifier
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] continuous
+   * - 0x0002
+     - ``COMMAND``
+     - WO
+     -
+     - [0] start, [1] abort, [2] snapshot; reads 0
+   * - 0x0003
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] results_ready (write 1 to clear), [1] histogram_busy (not idle),
+       [2] window_active (count or scan), [3] snapshot_recording,
+       [4] snapshot_buffer (the buffer recording, else the last one recorded),
+       [5] snapshot_done0, [6] snapshot_done1
+   * - 0x0004
+     - ``WINDOW_LENGTH``
+     - RW
+     - 0x00010000
+     - valid windows in a window, 32 bits
+   * - 0x0005
+     - ``WINDOW_COUNT``
+     - RO
+     - 0
+     - windows whose results were written, 32 bits, wraps
+   * - 0x0006
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0
+     - windows that ended while ``results_ready`` was set, 32 bits, wraps
+   * - 0x0007
+     - ``SNAPSHOT_GAPS0``
+     - RO
+     - 0
+     - invalid cycles inside buffer 0's last capture, 16 bits, saturating
+   * - 0x0008
+     - ``SNAPSHOT_GAPS1``
+     - RO
+     - 0
+     - the same for buffer 1
+   * - 0x0010
+     - ``LMS_CONTROL``
+     - RW
+     - 0
+     - [0] offset_enable, [1] gain_enable, [15:8] freeze (bit 8+k for lane k),
+       [19:16] offset_shift, [23:20] gain_shift
+   * - 0x0011
+     - ``SKEW_CONTROL``
+     - RW
+     - 0
+     - [0] enable, [7:4] log2_period
+   * - 0x0012
+     - ``SKEW_THRESHOLD``
+     - RW
+     - 0
+     - [15:0] threshold T
+   * - 0x0020 + k
+     - ``OFFSETk``
+     - RW
+     - 0
+     - [11:0] offset of lane k, signed Q8.4; reads the applied value
+   * - 0x0028 + k
+     - ``GAINk``
+     - RW
+     - 0x800
+     - [11:0] gain of lane k, Q1.11; reads the applied value
+   * - 0x0030 + k
+     - ``TRIMk``
+     - RW
+     - 32
+     - [5:0] delay trim of lane k; reads the applied value
+   * - 0x0040 + k
+     - ``MAX_COUNTk``
+     - RO
+     - 0
+     - largest bin count of lane k in the last scan
+   * - 0x0048 + k
+     - ``MAX_BINk``
+     - RO
+     - 0
+     - [7:0] lowest bin holding that count
+   * - 0x0100 + 2L
+     - ``RESULT_LOL``
+     - RO
+     - 0
+     - lag L: captures the 44-bit result, returns bits [31:0]
+   * - 0x0101 + 2L
+     - ``RESULT_HIL``
+     - RO
+     - 0
+     - returns bits [43:32] of the last capture, sign-extended to 32 bits
+   * - 0x1000 + 256k + b
+     - ``BINk_b``
+     - RO
+     -
+     - count of bin b of lane k; 0xFFFFFFFF while the controller is not idle
+   * - 0x2000 + 512m + 2a
+     - ``SNAP_LOm_a``
+     - RO
+     -
+     - snapshot buffer m, entry a: captures the 64-bit window, returns [31:0]
+   * - 0x2001 + 512m + 2a
+     - ``SNAP_HIm_a``
+     - RO
+     -
+     - returns bits [63:32] of the last snapshot capture
+
+``MAX_COUNTk``, ``MAX_BINk`` and the tile results are meaningful while
+``results_ready`` is set. The result capture and the snapshot capture are
+separate registers, so ``RESULT_HIL`` and ``SNAP_HIm_a`` can be read in either
+order after their low words. Lags from 16 up read 0.
+
+Snapshot buffers
+----------------
+
+``COMMAND.snapshot`` starts a capture unless one is running, in which case it
+is ignored. Captures alternate between the buffers, starting with buffer 0
+after reset. A capture writes the next 256 valid windows from stage 4 to
+entries 0 to 255 and counts into ``SNAPSHOT_GAPSm`` the invalid cycles that
+fall between its first and its last window. At the start of a capture
+``snapshot_doneM`` of that buffer is cleared, and at its end it is set. A read
+of the buffer that is recording returns 0 and a capture of 0. The other
+buffer can be read at any time.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write while a window runs
+     - takes effect at one edge inside the access; ``WINDOW_LENGTH`` is read at each count, so a new length applies to the window running
+   * - bin read while count, scan or clear
+     - 0xFFFFFFFF at once, SRAM untouched, counts unchanged
+   * - snapshot read of the recording buffer
+     - 0, capture set to 0; the capture continues unharmed
+   * - ``COMMAND.snapshot`` while recording
+     - ignored
+   * - ``COMMAND.start`` outside idle
+     - ignored
+   * - ``results_ready`` cleared in the cycle a window ends
+     - the controller sees the flag as it was before that edge, so the window is an overrun
+   * - ``RESULT_LOL`` read in the cycle the results are written
+     - the capture holds either the old or the new value, never a mix; order free
+   * - write interrupted by ``rst_n``
+     - the request stays pending and unacknowledged while the compute domain is in reset, and is then performed on the reset registers and acknowledged
+   * - write interrupted by ``cfg_rst_n``
+     - performed completely or not at all (order free); ``cfg_ack`` is low after the reset and the host must request again
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
+reset synchronizers of three stages in their own domains. Each domain also
+takes the other's reset through a synchronizer of three stages on its own
+clock, for assertion and release alike, and uses it only as a synchronous
+clear of its handshake flip-flops.
+
+While ``rst_n`` is low, the compute domain holds its reset state: ``cs_valid``
+and ``cs_data`` are 0, every trim is 32, ``adc_data`` and ``adc_valid`` are
+ignored, and the register port leaves any request unacknowledged. The
+configuration domain keeps running. After the release, the window controller
+clears the bins (``histogram_busy`` set, starts held off), and register
+accesses are served.
+
+While ``cfg_rst_n`` is low, ``cfg_ack`` is 0 and no request is taken. The
+compute domain keeps running, and its samples, loops, windows and snapshots
+are not disturbed.
+
+Each reset must be held low for at least 16 ``clk`` cycles and at least
+4 ``cfg_clk`` cycles, 120.3 ns in functional mode. This covers the reset
+synchronizers and the other domain's view of the reset, with a margin of
+one cycle of each clock.
+
+Clock gating
+------------
+
+The root clock gates change nothing that can be seen at the ports. The input
+register, the register port, the window controller and the clock control run
+on the free clock. The front end, loops and output register (drain 16 cycles),
+the histogram group (drain 16 cycles, and open while clearing, scanning or
+serving a bin read) and each tile (drain 32 cycles) are gated from the input
+register's valid bit. A drain count is the number of cycles that a gate stays
+open after the last valid window leaves the input register.
