@@ -117,12 +117,12 @@ Ports of ``esm_sampler``
    * - ``scan_in``
      - 8
      - in
-     - ``clk``
-     - scan chain inputs (chain 7 is the ``cfg_clk`` chain)
+     - ``clk``, ``cfg_clk``
+     - scan chain inputs; chains 0 to 6 shift on ``clk``, chain 7 on ``cfg_clk``
    * - ``scan_out``
      - 8
      - out
-     - ``clk``
+     - ``clk``, ``cfg_clk``
      - scan chain outputs; 0 in the RTL until scan is inserted
 
 The testbench holds ``test_mode``, ``scan_enable`` and ``scan_in`` at 0.
@@ -255,7 +255,9 @@ counted in the histograms.
 
 In count, every valid window in stage 4 is counted. The first counted window
 carries ``first`` to the tiles. The window that brings the count to
-``WINDOW_LENGTH`` (0 acts as 1) is the last one. If ``STATUS.results_ready``
+``WINDOW_LENGTH`` or past it (0 acts as 1) is the last one, so a length
+written below the count already reached ends the window at the next valid
+window. If ``STATUS.results_ready``
 is 0 in that cycle, it carries ``last`` and the controller goes to scan. If
 ``results_ready`` is 1, the window carries no ``last``, ``OVERRUN_COUNT``
 advances, the scan is skipped and the maxima and tile results are left as
@@ -266,7 +268,9 @@ idle.
 
 The scan finds for each lane the largest count and the lowest bin that holds
 it. ``COMMAND.abort`` ends a count or scan at once and goes to idle; the bins
-keep their counts and nothing else changes. An abort during a clear lets the
+keep their counts and nothing else changes. Samples counted before the abort
+still land in their bins, and a bin read is served only after they have
+landed. An abort during a clear lets the
 clear finish and then goes to idle. ``COMMAND.start`` outside idle is ignored.
 
 A bin read through the register port is served only in idle. In any other
@@ -305,7 +309,9 @@ The port is a four-phase level handshake on ``cfg_clk``:
    compute domain has seen the request fall.
 4. The host raises ``cfg_req`` again only after ``cfg_ack`` is low.
 
-Every address is acknowledged. An access takes about three ``cfg_clk`` and
+Every address is acknowledged. An address that the register table does not
+list reads 0 and ignores writes. Once ``cfg_ack`` has risen it stays high
+until ``cfg_req`` falls, whatever ``rst_n`` does. An access takes about three ``cfg_clk`` and
 three ``clk`` cycles each way. A write takes effect in the compute domain at
 one edge between the rise of ``cfg_req`` and the rise of ``cfg_ack``; which
 edge, relative to the sample stream, is free.
@@ -453,7 +459,10 @@ entries 0 to 255 and counts into ``SNAPSHOT_GAPSm`` the invalid cycles that
 fall between its first and its last window. At the start of a capture
 ``snapshot_doneM`` of that buffer is cleared, and at its end it is set. A read
 of the buffer that is recording returns 0 and a capture of 0. The other
-buffer can be read at any time.
+buffer can be read at any time. The SRAMs are not reset, so an entry that no
+capture has written since power-up reads an undefined value. ``rst_n`` ends a
+capture in progress, clears both done flags and the gap counts, and the next
+capture uses buffer 0.
 
 Requests that meet
 ------------------
@@ -477,8 +486,8 @@ Requests that meet
      - the controller sees the flag as it was before that edge, so the window is an overrun
    * - ``RESULT_LOL`` read in the cycle the results are written
      - the capture holds either the old or the new value, never a mix; order free
-   * - write interrupted by ``rst_n``
-     - the request stays pending and unacknowledged while the compute domain is in reset, and is then performed on the reset registers and acknowledged
+   * - access interrupted by ``rst_n``
+     - a request not yet acknowledged when ``rst_n`` falls stays pending while the compute domain is in reset, and is then performed on the reset registers and acknowledged; an acknowledged request completes normally
    * - write interrupted by ``cfg_rst_n``
      - performed completely or not at all (order free); ``cfg_ack`` is low after the reset and the host must request again
 
@@ -516,4 +525,10 @@ on the free clock. The front end, loops and output register (drain 16 cycles),
 the histogram group (drain 16 cycles, and open while clearing, scanning or
 serving a bin read) and each tile (drain 32 cycles) are gated from the input
 register's valid bit. A drain count is the number of cycles that a gate stays
-open after the last valid window leaves the input register.
+open after the last valid window leaves the input register. The snapshot
+buffers' gate is open while a capture runs or a snapshot read is pending, and
+the register bank's gate while a register access is pending.
+
+With ``test_mode`` at 1, every clock gate passes its clock and the reset
+synchronizers pass the reset pins straight through, so that scan controls
+both. ``test_mode`` is 0 in functional operation.
