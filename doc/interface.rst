@@ -487,7 +487,7 @@ Requests that meet
    * - ``RESULT_LOL`` read in the cycle the results are written
      - the capture holds either the old or the new value, never a mix; order free
    * - access interrupted by ``rst_n``
-     - a request not yet acknowledged when ``rst_n`` falls stays pending while the compute domain is in reset, and is then performed on the reset registers and acknowledged; an acknowledged request completes normally
+     - a request whose acknowledge has not started back when ``rst_n`` falls stays pending while the compute domain is in reset, and is then performed on the reset registers and acknowledged; one whose acknowledge is already on its way may be acknowledged instead, and the reset then clears what it wrote (order free); an acknowledged request completes normally
    * - write interrupted by ``cfg_rst_n``
      - performed completely or not at all (order free); ``cfg_ack`` is low after the reset and the host must request again
 

@@ -1,0 +1,45 @@
+{
+  "top": "esm_tile",
+  "files": ["rtl/esm_tile.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.518, "target_ns": 7.518}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "esm_tb",
+    "files": [
+      "rtl/synchronizer.v",
+      "rtl/reset_synchronizer.v",
+      "rtl/clock_gate.v",
+      "rtl/sram_2p_256x32.v",
+      "rtl/sram_1p_256x64.v",
+      "rtl/input_register.v",
+      "rtl/lane_front_end.v",
+      "rtl/front_end.v",
+      "rtl/lms_loop.v",
+      "rtl/skew_loop.v",
+      "rtl/output_register.v",
+      "rtl/histogram_lane.v",
+      "rtl/window_controller.v",
+      "rtl/histogram_bank.v",
+      "rtl/snapshot_buffer.v",
+      "rtl/register_port.v",
+      "rtl/register_bank.v",
+      "rtl/clock_control.v",
+      "rtl/esm_sampler.v",
+      "model/esm_model_pkg.sv",
+      "tb/esm_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/esm_tile/config.mk", "sdc": ["constraints/esm_tile.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,54 @@
+# Sampler top: its own floorplan and placement, with the tile and the SRAMs as macros
+
+.PHONY: top top-synth top-floorplan top-place tile-views top-check-floorplan top-signoff-early
+
+top:
+	$(MAKE) DESIGN=esm_sampler top-place top-check-floorplan top-signoff-early
+
+ifeq ($(DESIGN),esm_sampler)
+
+# Black boxes for synthesis
+$(BUILD)/macro_stubs.v: rtl/esm_tile.v $(SRAM_SLOW_LIBERTY)
+	@mkdir -p $(BUILD)
+	yosys -q -p "read_verilog -lib rtl/esm_tile.v; read_liberty -lib $(SRAM_SLOW_LIBERTY); write_verilog -blackboxes $@"
+
+$(BUILD)/1_synth.v: $(BUILD)/macro_stubs.v
+
+top-synth: synth
+
+# Tile views, one corner a session
+view_inputs = flow/esm_sampler/tile_views.tcl $(TILE_DATABASE) $(TILE_SDC) $(LAYER_RC)
+view_settings = TILE_VIEWS TILE_DATABASE TILE_SDC LEF_CORNER TOOL_VERSIONS
+
+tile-views:
+	@VIEW_CORNER=slow VIEW_LIBERTY=$(SLOW_LIBERTY) $(STAGE) $(TILE_VIEWS)/esm_tile_slow.lib \
+	    "$(view_inputs) $(SLOW_LIBERTY)" "$(view_settings) VIEW_CORNER" $(OPENROAD) flow/esm_sampler/tile_views.tcl
+	@VIEW_CORNER=typ VIEW_LIBERTY=$(TYPICAL_LIBERTY) $(STAGE) $(TILE_VIEWS)/esm_tile_typ.lib \
+	    "$(view_inputs) $(TYPICAL_LIBERTY)" "$(view_settings) VIEW_CORNER" $(OPENROAD) flow/esm_sampler/tile_views.tcl
+	@VIEW_CORNER=fast VIEW_LIBERTY=$(FAST_LIBERTY) $(STAGE) $(TILE_VIEWS)/esm_tile_fast.lib \
+	    "$(view_inputs) $(FAST_LIBERTY)" "$(view_settings) VIEW_CORNER" $(OPENROAD) flow/esm_sampler/tile_views.tcl
+
+# Floorplan and placement
+tile_view_files = $(TILE_VIEWS)/esm_tile.lef $(TILE_VIEWS)/esm_tile_slow.lib $(TILE_VIEWS)/esm_tile_fast.lib
+macro_files = $(SRAM_LEFS) $(SRAM_SLOW_LIBERTY) $(SRAM_FAST_LIBERTY) $(tile_view_files)
+
+top-floorplan: synth tile-views
+	@$(STAGE) $(BUILD)/2_floorplan.odb \
+	    "$(BUILD)/1_synth.hash flow/load.tcl $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
+	    "$(platform_settings) $(floorplan_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/esm_sampler/floorplan.tcl
+
+top-place: top-floorplan
+	@$(STAGE) $(BUILD)/3_place.odb \
+	    "$(BUILD)/2_floorplan.hash flow/load.tcl flow/esm_sampler/place.tcl flow/esm_sampler/scan_chains.tcl flow/esm_sampler/image.tcl $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
+	    "$(platform_settings) $(place_settings) TOOL_VERSIONS" \
+	    sh -c "$(OPENROAD) flow/esm_sampler/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/esm_sampler/image.tcl"
+
+# Checks
+top-check-floorplan: top-place
+	$(OPENROAD) scripts/check_floorplan_top.tcl
+
+top-signoff-early: top-place
+	signoff run signoff/esm_sampler.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
+
+endif
