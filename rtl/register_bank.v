@@ -1,0 +1,292 @@
+// Register bank. Accesses arrive from the register port as a one-cycle strobe with a held
+// address, and each is answered by one response cycle. Most registers answer in the cycle
+// of the strobe. A result read selects the lag in the tiles and answers one cycle later,
+// and bin and snapshot reads answer when their unit returns the data.
+module register_bank (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // Register port
+    input  wire         access_valid,
+    input  wire         access_busy,
+    input  wire         access_write,
+    input  wire [15:0]  access_address,
+    input  wire [31:0]  access_write_data,
+    output wire         response_valid,
+    output reg  [31:0]  response_data,
+
+    // Clock requests
+    output wire         front_end_access,
+    output wire         histogram_access,
+    output wire         snapshot_access,
+
+    // Window controller and histograms
+    output reg          continuous,
+    output reg  [31:0]  window_length,
+    output wire         window_start,
+    output wire         window_abort,
+    output wire         results_ready_clear,
+    input  wire         results_ready,
+    input  wire         histogram_busy,
+    input  wire         window_active,
+    input  wire [31:0]  window_count,
+    input  wire [31:0]  overrun_count,
+    input  wire [255:0] max_count,
+    input  wire [63:0]  max_bin,
+    output wire         bin_read_request,
+    output wire [10:0]  bin_read_address,
+    input  wire         bin_read_done,
+    input  wire [31:0]  bin_read_data,
+
+    // Snapshot buffers
+    output wire         snapshot_start,
+    input  wire         snapshot_recording,
+    input  wire         snapshot_buffer,
+    input  wire         snapshot_done0,
+    input  wire         snapshot_done1,
+    input  wire [15:0]  snapshot_gaps0,
+    input  wire [15:0]  snapshot_gaps1,
+    output wire         snapshot_read_request,
+    output wire [8:0]   snapshot_read_address,
+    input  wire         snapshot_read_done,
+    input  wire [63:0]  snapshot_read_data,
+
+    // Offset and gain loops
+    output reg          offset_enable,
+    output reg          gain_enable,
+    output reg  [7:1]   freeze,
+    output reg  [3:0]   offset_shift,
+    output reg  [3:0]   gain_shift,
+    output wire [7:0]   offset_write,
+    output wire [7:0]   gain_write,
+    input  wire [95:0]  offset,
+    input  wire [95:0]  gain,
+
+    // Skew loop
+    output reg          skew_enable,
+    output reg  [3:0]   log2_period,
+    output reg  [15:0]  skew_threshold,
+    output wire [7:0]   trim_write,
+    input  wire [47:0]  trim,
+
+    // Tiles
+    output reg  [2:0]   result_select,
+    input  wire [175:0] tile_results
+);
+
+    localparam [31:0] BLOCK_ID = 32'h45534D01;
+
+    // Address decode
+    wire [15:0] address = access_address;
+    wire        write_access = access_valid && access_write;
+    wire        read_access = access_valid && !access_write;
+
+    wire control_hit = address == 16'h0001;
+    wire command_hit = address == 16'h0002;
+    wire status_hit = address == 16'h0003;
+    wire window_length_hit = address == 16'h0004;
+    wire lms_control_hit = address == 16'h0010;
+    wire skew_control_hit = address == 16'h0011;
+    wire skew_threshold_hit = address == 16'h0012;
+    wire offset_hit = address[15:3] == 13'h0004;
+    wire gain_hit = address[15:3] == 13'h0005;
+    wire trim_hit = address[15:3] == 13'h0006;
+    wire result_hit = address[15:8] == 8'h01;
+    wire bin_hit = address[15:11] == 5'b00010;
+    wire snapshot_hit = address[15:10] == 6'b001000;
+
+    // Clock requests of the groups
+    assign front_end_access = access_busy && access_write && (offset_hit || gain_hit || trim_hit);
+    assign histogram_access = access_busy && bin_hit;
+    assign snapshot_access = access_busy && (snapshot_hit || (access_write && command_hit && access_write_data[2]));
+
+    // Control registers. Lane 0's freeze bit has no effect but reads back as written.
+    reg freeze_reference;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            continuous <= 1'b0;
+            window_length <= 32'h00010000;
+            offset_enable <= 1'b0;
+            gain_enable <= 1'b0;
+            freeze_reference <= 1'b0;
+            freeze <= 7'd0;
+            offset_shift <= 4'd0;
+            gain_shift <= 4'd0;
+            skew_enable <= 1'b0;
+            log2_period <= 4'd0;
+            skew_threshold <= 16'd0;
+        end else if (write_access) begin
+            if (control_hit) begin
+                continuous <= access_write_data[0];
+            end
+
+            if (window_length_hit) begin
+                window_length <= access_write_data;
+            end
+
+            if (lms_control_hit) begin
+                offset_enable <= access_write_data[0];
+                gain_enable <= access_write_data[1];
+                freeze_reference <= access_write_data[8];
+                freeze <= access_write_data[15:9];
+                offset_shift <= access_write_data[19:16];
+                gain_shift <= access_write_data[23:20];
+            end
+
+            if (skew_control_hit) begin
+                skew_enable <= access_write_data[0];
+                log2_period <= access_write_data[7:4];
+            end
+
+            if (skew_threshold_hit) begin
+                skew_threshold <= access_write_data[15:0];
+            end
+        end
+    end
+
+    // Commands and write strobes
+    wire command_write = write_access && command_hit;
+
+    assign window_start = command_write && access_write_data[0];
+    assign window_abort = command_write && access_write_data[1];
+    assign snapshot_start = command_write && access_write_data[2];
+    assign results_ready_clear = write_access && status_hit && access_write_data[0];
+
+    genvar k;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_lane_write
+            assign offset_write[k] = write_access && offset_hit && (address[2:0] == k);
+            assign gain_write[k] = write_access && gain_hit && (address[2:0] == k);
+            assign trim_write[k] = write_access && trim_hit && (address[2:0] == k);
+        end
+    endgenerate
+
+    // Result read: select the lag, then take the tile's result a cycle later
+    wire [6:0] lag = address[7:1];
+    wire       lag_present = lag < 7'd16;
+    wire       result_low_read = read_access && result_hit && !address[0];
+
+    reg        result_pending;
+    reg        result_present;
+    reg [1:0]  result_tile;
+    reg [11:0] result_high;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_pending <= 1'b0;
+            result_present <= 1'b0;
+            result_tile <= 2'd0;
+            result_select <= 3'd0;
+        end else begin
+            result_pending <= result_low_read;
+            if (result_low_read) begin
+                result_present <= lag_present;
+                result_tile <= lag[3:2];
+                result_select <= {1'b0, lag[1:0]};
+            end
+        end
+    end
+
+    wire [43:0] selected_result = tile_results[44*result_tile +: 44];
+    wire [43:0] result_value = result_present ? selected_result : 44'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_high <= 12'd0;
+        end else if (result_pending) begin
+            result_high <= result_value[43:32];
+        end
+    end
+
+    // Bin read
+    assign bin_read_request = read_access && bin_hit;
+    assign bin_read_address = address[10:0];
+
+    // Snapshot read: the low word captures the high word
+    wire snapshot_low_read = read_access && snapshot_hit && !address[0];
+
+    reg [31:0] snapshot_high;
+
+    assign snapshot_read_request = snapshot_low_read;
+    assign snapshot_read_address = address[9:1];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snapshot_high <= 32'd0;
+        end else if (snapshot_read_done) begin
+            snapshot_high <= snapshot_read_data[63:32];
+        end
+    end
+
+    // Register read
+    wire [2:0] lane = address[2:0];
+    wire       max_count_hit = address[15:3] == 13'h0008;
+    wire       max_bin_hit = address[15:3] == 13'h0009;
+
+    reg [31:0] register_value;
+
+    always @(*) begin
+        register_value = 32'd0;
+        if (address == 16'h0000) begin
+            register_value = BLOCK_ID;
+        end else if (control_hit) begin
+            register_value = {31'd0, continuous};
+        end else if (status_hit) begin
+            register_value = {25'd0, snapshot_done1, snapshot_done0, snapshot_buffer, snapshot_recording,
+                              window_active, histogram_busy, results_ready};
+        end else if (window_length_hit) begin
+            register_value = window_length;
+        end else if (address == 16'h0005) begin
+            register_value = window_count;
+        end else if (address == 16'h0006) begin
+            register_value = overrun_count;
+        end else if (address == 16'h0007) begin
+            register_value = {16'd0, snapshot_gaps0};
+        end else if (address == 16'h0008) begin
+            register_value = {16'd0, snapshot_gaps1};
+        end else if (lms_control_hit) begin
+            register_value = {8'd0, gain_shift, offset_shift, freeze, freeze_reference, 6'd0, gain_enable,
+                              offset_enable};
+        end else if (skew_control_hit) begin
+            register_value = {24'd0, log2_period, 3'd0, skew_enable};
+        end else if (skew_threshold_hit) begin
+            register_value = {16'd0, skew_threshold};
+        end else if (offset_hit) begin
+            register_value = {20'd0, offset[12*lane +: 12]};
+        end else if (gain_hit) begin
+            register_value = {20'd0, gain[12*lane +: 12]};
+        end else if (trim_hit) begin
+            register_value = {26'd0, trim[6*lane +: 6]};
+        end else if (max_count_hit) begin
+            register_value = max_count[32*lane +: 32];
+        end else if (max_bin_hit) begin
+            register_value = {24'd0, max_bin[8*lane +: 8]};
+        end else if (result_hit && address[0]) begin
+            register_value = {{20{result_high[11]}}, result_high};
+        end else if (snapshot_hit && address[0]) begin
+            register_value = snapshot_high;
+        end
+    end
+
+    // Response
+    wire waits_for_unit = result_low_read || bin_read_request || snapshot_low_read;
+    wire immediate_response = access_valid && !waits_for_unit;
+
+    assign response_valid = immediate_response || result_pending || bin_read_done || snapshot_read_done;
+
+    always @(*) begin
+        response_data = 32'd0;
+        if (result_pending) begin
+            response_data = result_value[31:0];
+        end else if (bin_read_done) begin
+            response_data = bin_read_data;
+        end else if (snapshot_read_done) begin
+            response_data = snapshot_read_data[31:0];
+        end else begin
+            response_data = register_value;
+        end
+    end
+
+endmodule
