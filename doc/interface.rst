@@ -211,7 +211,8 @@ with s\ :sub:`k` = sign(y\ :sub:`k`):
 Lane 7's later neighbour is lane 0 of the next cycle, so its pairs are counted
 one cycle late, and a pair counts only when both of its samples are valid.
 After this cycle's sums are added, if v\ :sub:`w` is 1 the period counter
-advances. When it reaches 2^N (N = ``SKEW_CONTROL.log2_period``), every lane
+advances. When it reaches or passes 2^N (N = ``SKEW_CONTROL.log2_period``,
+so a period shortened below the count ends at the next valid window), every lane
 from 1 to 7 with A\ :sub:`k` > T lowers its trim by one (not below 0), every
 lane with A\ :sub:`k` < -T raises it by one (not above 63), where T =
 ``SKEW_THRESHOLD``, and the sums and the counter restart from 0. The trims

@@ -39,7 +39,9 @@ module clock_control (
         end else begin
             in_reset <= 1'b0;
 
-            if (input_valid) begin
+            // A loop setting reaches its copy in the loops a few edges after the write,
+            // so a front-end write keeps the groups running for a full drain too.
+            if (input_valid || front_end_access) begin
                 group_drain <= GROUP_DRAIN;
             end else if (group_drain != 5'd0) begin
                 group_drain <= group_drain - 5'd1;

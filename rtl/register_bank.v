@@ -96,7 +96,10 @@ module register_bank (
     wire snapshot_hit = address[15:10] == 6'b001000;
 
     // Clock requests of the groups
-    assign front_end_access = access_busy && access_write && (offset_hit || gain_hit || trim_hit);
+    // Loop settings are copied into the loops on their own clock, so their writes open the front end too
+    wire loop_setting_hit = lms_control_hit || skew_control_hit || skew_threshold_hit;
+
+    assign front_end_access = access_busy && access_write && (offset_hit || gain_hit || trim_hit || loop_setting_hit);
     assign histogram_access = access_busy && bin_hit;
     assign snapshot_access = access_busy && (snapshot_hit || (access_write && command_hit && access_write_data[2]));
 
