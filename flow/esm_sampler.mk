@@ -16,7 +16,8 @@ $(BUILD)/1_synth.v: $(BUILD)/macro_stubs.v
 
 top-synth: synth
 
-# Tile views, one corner a session
+# Tile views
+ifeq ($(TILE_VIEW_SOURCE),place)
 view_inputs = flow/esm_sampler/tile_views.tcl $(TILE_DATABASE) $(TILE_SDC) $(LAYER_RC)
 view_settings = TILE_VIEWS TILE_DATABASE TILE_SDC LEF_CORNER TOOL_VERSIONS
 
@@ -27,6 +28,10 @@ tile-views:
 	    "$(view_inputs) $(TYPICAL_LIBERTY)" "$(view_settings) VIEW_CORNER" $(OPENROAD) flow/esm_sampler/tile_views.tcl
 	@VIEW_CORNER=fast VIEW_LIBERTY=$(FAST_LIBERTY) $(STAGE) $(TILE_VIEWS)/esm_tile_fast.lib \
 	    "$(view_inputs) $(FAST_LIBERTY)" "$(view_settings) VIEW_CORNER" $(OPENROAD) flow/esm_sampler/tile_views.tcl
+else
+tile-views:
+	$(MAKE) DESIGN=esm_tile views
+endif
 
 # Floorplan and placement
 tile_view_files = $(TILE_VIEWS)/esm_tile.lef $(TILE_VIEWS)/esm_tile_slow.lib $(TILE_VIEWS)/esm_tile_fast.lib

@@ -1,0 +1,93 @@
+# Sampler top, esm_sampler
+
+export DESIGN = esm_sampler
+export SDC_FILE = constraints/esm_sampler.sdc
+export THREADS = 4
+
+# Macro views
+# The tile is a hard macro at this level: synthesis sees it and the SRAMs as
+# black boxes, and the later stages read the tile's own views.
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export HISTOGRAM_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export SNAPSHOT_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAMS = $(HISTOGRAM_SRAM) $(SNAPSHOT_SRAM)
+export SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+export SRAM_SLOW_LIBERTY = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+export SRAM_FAST_LIBERTY = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# The routed tile's own views by default. TILE_VIEW_SOURCE=place writes views
+# of the placed tile instead, so that the top can start before the tile is
+# routed. Their clock is not built, so timing against them is an estimate.
+TILE_BUILD = build/esm_tile
+TILE_VIEW_SOURCE ?= final
+ifeq ($(TILE_VIEW_SOURCE),place)
+export TILE_VIEWS = $(TILE_BUILD)/views_placed
+else
+export TILE_VIEWS = $(TILE_BUILD)/views
+endif
+export TILE_DATABASE = $(TILE_BUILD)/3_place.odb
+export TILE_SDC = constraints/esm_tile.sdc
+export LEF_CORNER = slow
+TYPICAL_LIBERTY = $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+export MACRO_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/esm_tile.lef
+export MACRO_SLOW_LIBERTY = $(SRAM_SLOW_LIBERTY) $(TILE_VIEWS)/esm_tile_slow.lib
+export MACRO_FAST_LIBERTY = $(SRAM_FAST_LIBERTY) $(TILE_VIEWS)/esm_tile_fast.lib
+
+# Synthesis
+# The top's own RTL, with the tile and the SRAMs as black boxes
+export MACRO_STUBS = $(BUILD_DIR)/macro_stubs.v
+export RTL_FILES = $(sort $(filter-out rtl/esm_tile.v rtl/tile_%.v,$(wildcard rtl/*.v))) $(MACRO_STUBS)
+export SYNTH_OPTIONS = -booth -extra-map +/choices/sklansky.v
+export ABC_SCRIPT = flow/abc_delay.script
+export ABC_DELAY_PS = 6200
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+# The SRAM rows set the core width: four histograms and a snapshot buffer,
+# with 40 um between SRAMs and 80 um between H1 and H2 for the register
+# port's pins. The height gives 52% utilization, counting the SRAMs, over the
+# core less the tile footprints.
+export PLACE_SITE = CoreSite
+export CORE_UTILIZATION = 0.52
+export CORE_MARGIN_X = 15.36
+export CORE_MARGIN_Y = 15.12
+export SRAM_GAP = 40.32
+export PORT_GAP = 80.16
+export MINIMUM_STRIP = 60
+export TILE_CHANNEL = 10
+export EAST_REGION = 100
+export MACRO_HALO = 5
+export TOP_LAYERS = TopMetal1 TopMetal2
+
+# Power grid
+export TM1_WIDTH = 2.2
+export TM1_PITCH = 75.6
+export TM1_OFFSET = 13.6
+export TM2_WIDTH = 2.2
+export TM2_PITCH = 75.6
+export TM2_OFFSET = 13.6
+export SRAM_M5_WIDTH = 2.0
+export SRAM_M5_PITCH = 12.0
+export SRAM_M5_OFFSET = 4.0
+
+# Scan
+# Chains 0 to 6 hold the clk flip-flops, chain 7 the cfg_clk ones.
+export SCAN_FLOP_CELLS = sg13g2_sdf*
+export SCAN_ENABLE_PORT = scan_enable
+export SCAN_ENABLE_PIN = SCE
+export SCAN_DATA_PIN = SCD
+export SCAN_IN_PORTS = scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+export SCAN_OUT_PORTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+export SYNCHRONIZER_FLOPS =
+
+# Placement
+# Each SRAM's read-data registers are held within 20 um of the halo at its
+# pin edge.
+export PLACE_DENSITY = 0.60
+export READ_REGISTER_BAND = 20
+
+synth_settings += DESIGN RTL_FILES SYNTH_OPTIONS ABC_DELAY_PS CLOCK_GATE_MIN_FLOPS
+floorplan_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY PLACE_SITE CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y SRAM_GAP PORT_GAP MINIMUM_STRIP TILE_CHANNEL EAST_REGION MACRO_HALO TOP_LAYERS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET SRAM_M5_WIDTH SRAM_M5_PITCH SRAM_M5_OFFSET SCAN_FLOP_CELLS SCAN_ENABLE_PORT SCAN_ENABLE_PIN
+place_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY PLACE_DENSITY READ_REGISTER_BAND MACRO_HALO HISTOGRAM_SRAM SNAPSHOT_SRAM SCAN_FLOP_CELLS SCAN_DATA_PIN SCAN_IN_PORTS SCAN_OUT_PORTS SYNCHRONIZER_FLOPS
+level_files = constraints/esm_sampler_interface.sdc flow/esm_sampler/config.mk flow/esm_sampler/views.tcl flow/esm_sampler/floorplan.tcl flow/esm_sampler/pins.tcl flow/esm_sampler/pdn.tcl
