@@ -457,7 +457,7 @@ Snapshot buffers
 is ignored. Captures alternate between the buffers, starting with buffer 0
 after reset. A capture writes the next 256 valid windows from stage 4 to
 entries 0 to 255 and counts into ``SNAPSHOT_GAPSm`` the invalid cycles that
-fall between its first and its last window. At the start of a capture
+fall between its first and its last window (zeroed when the capture starts). At the start of a capture
 ``snapshot_doneM`` of that buffer is cleared, and at its end it is set. A read
 of the buffer that is recording returns 0 and a capture of 0. The other
 buffer can be read at any time. The SRAMs are not reset, so an entry that no
@@ -483,6 +483,12 @@ Requests that meet
      - ignored
    * - ``COMMAND.start`` outside idle
      - ignored
+   * - start and abort in one ``COMMAND`` write
+     - abort wins and nothing starts
+   * - ``COMMAND.abort`` in the cycle a window's last window is in stage 4
+     - the window is counted, the abort wins: no scan, no overrun count
+   * - ``results_ready`` written 1 to clear at the edge a scan sets it
+     - the set wins
    * - ``results_ready`` cleared in the cycle a window ends
      - the controller sees the flag as it was before that edge, so the window is an overrun
    * - ``RESULT_LOL`` read in the cycle the results are written
