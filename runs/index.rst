@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run that decided something, failed ones too. Timing is at the slow
+corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5%
+derates, 225 ps setup and 50 ps hold uncertainty. Placement figures use
+ideal clocks and estimated parasitics. Area is the standard-cell area;
+utilization follows the specification's definition for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2), utilization
+     - record
+   * - tile-synth-1
+     - ``esm_tile``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 210,887
+     - :doc:`tile-synth-1`
+   * - tile-place-1
+     - ``esm_tile``
+     - placement
+     - -1.003
+     - -302.7
+     - 0.104
+     -
+     -
+     - not recorded
+     - :doc:`tile-place`
+   * - tile-place-2
+     - ``esm_tile``
+     - placement
+     - -0.135
+     - -2.38
+     - 0.049
+     -
+     -
+     - 243,478, 51.3%
+     - :doc:`tile-place`
+   * - top-place-1
+     - ``esm_sampler``
+     - placement
+     - -2.033
+     - -345.3
+     - -0.213
+     -
+     -
+     - 468,868 (top cells), 51.8%
+     - :doc:`top-place`
+   * - top-place-3
+     - ``esm_sampler``
+     - placement
+     - -0.121
+     - -0.295
+     - -0.198 (before hold repair)
+     -
+     -
+     - 469,454 (top cells), 51.9%
+     - :doc:`top-place`
