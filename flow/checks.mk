@@ -1,0 +1,168 @@
+# The project's own checks, for the targets that sign-off does not measure
+
+.PHONY: own-checks xcheck xcheck-final scan-sim flat-timing final-layout final-layout-top ir-drop idle-power
+
+CHECKS = build/checks
+CHECK_THREADS = 4
+STA = sta -threads $(CHECK_THREADS) -no_init -no_splash -exit
+
+# Each level's sign-off output: final netlist, parasitics and report.json
+TILE_SIGNOFF ?= build/signoff/esm_tile
+TOP_SIGNOFF ?= build/signoff/esm_sampler
+final_netlists = $(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v
+
+# Kit models and views
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODEL_DIR = $(KIT_REF)/sg13g2_sram/verilog
+SRAM_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+check_srams = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+check_liberty = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+    $(foreach sram,$(check_srams),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(2).lib)
+SLOW_CHECK_LIBERTY = $(call check_liberty,slow_1p08V_125C,slow_1p08V_125C)
+FAST_CHECK_LIBERTY = $(call check_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+TYPICAL_CHECK_LIBERTY = $(call check_liberty,typ_1p20V_25C,typ_1p20V_25C)
+
+# Everything below, in one go
+own_checks = xcheck xcheck-final scan-sim flat-timing final-layout ir-drop idle-power
+
+own-checks:
+	@status=0; \
+	for check in $(own_checks); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Four-state run
+# The RTL by default; XCHECK_NETLIST names netlists to run instead, and
+# xcheck-final runs the final netlists of both levels.
+XCHECK_NETLIST ?=
+xcheck_sources = $(if $(strip $(XCHECK_NETLIST)),$(XCHECK_NETLIST),$(sort $(wildcard rtl/*.v)))
+xcheck_name = $(if $(strip $(XCHECK_NETLIST)),netlist,rtl)
+
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	@for file in $(xcheck_sources); do \
+	    [ -f $$file ] || { echo "FAIL xcheck: $$file does not exist"; exit 1; }; \
+	done
+	@iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o $(CHECKS)/xcheck/$(xcheck_name).vvp \
+	    $(CELL_MODELS) $(SRAM_MODELS) $(xcheck_sources) tests/xcheck/xcheck_tb.sv \
+	    2> $(CHECKS)/xcheck/$(xcheck_name)_compile.log || { tail -20 $(CHECKS)/xcheck/$(xcheck_name)_compile.log; echo "FAIL xcheck: compile"; exit 1; }
+	@vvp -n $(CHECKS)/xcheck/$(xcheck_name).vvp > $(CHECKS)/xcheck/$(xcheck_name).log 2>&1; \
+	grep "^FIGURE\|^XCHECK" $(CHECKS)/xcheck/$(xcheck_name).log; \
+	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/$(xcheck_name).log
+
+xcheck-final:
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST="$(final_netlists)"
+
+# Scan shift through every chain of both levels' final netlists
+# Lengths come from the flow's chain reports, one plusarg a chain. The
+# top's netlist needs the tile's too, though no top chain enters a tile.
+
+scan-sim:
+	@mkdir -p $(CHECKS)/scan
+	@status=0; \
+	for level in esm_tile esm_sampler; do \
+	    if [ $$level = esm_tile ]; then netlists="$(TILE_SIGNOFF)/layout/final.v"; define=; \
+	    else netlists="$(final_netlists)"; define=-DTOP_LEVEL; fi; \
+	    for file in $$netlists build/$$level/reports/scan_chains.txt; do \
+	        [ -f $$file ] || { echo "FAIL scan $$level: $$file does not exist"; status=1; continue 2; }; \
+	    done; \
+	    lengths=$$(awk '/^chain/ {printf "+length%s=%s ", $$2, $$3}' build/$$level/reports/scan_chains.txt); \
+	    iverilog -g2012 -DFUNCTIONAL $$define -s scan_shift_tb -o $(CHECKS)/scan/$$level.vvp $(CELL_MODELS) $(SRAM_MODELS) $$netlists scripts/scan_shift_tb.sv \
+	        2> $(CHECKS)/scan/$${level}_compile.log || { echo "FAIL scan $$level: compile"; status=1; continue; }; \
+	    vvp -n $(CHECKS)/scan/$$level.vvp $$lengths > $(CHECKS)/scan/$$level.log 2>&1; \
+	    echo "$$level: $$(grep '^SCAN' $(CHECKS)/scan/$$level.log | tail -1)"; \
+	    grep -q "^SCAN PASS" $(CHECKS)/scan/$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Flat timing and clock skew, one sta run for each corner and mode
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY="$(3)" FLAT_SDC=$(4) \
+    TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) \
+    $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$(1)_$(2).log 2>&1 || status=1; \
+    grep -H "^PASS\|^FAIL" $(CHECKS)/flat/$(1)_$(2).log | sed 's|^$(CHECKS)/flat/||';
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	$(call flat_run,slow_1p08V_125C,func,$(SLOW_CHECK_LIBERTY),constraints/esm_sampler.sdc) \
+	$(call flat_run,slow_1p08V_125C,scan_shift,$(SLOW_CHECK_LIBERTY),constraints/esm_sampler_scan_shift.sdc) \
+	$(call flat_run,fast_1p32V_m40C,func,$(FAST_CHECK_LIBERTY),constraints/esm_sampler.sdc) \
+	$(call flat_run,fast_1p32V_m40C,scan_shift,$(FAST_CHECK_LIBERTY),constraints/esm_sampler_scan_shift.sdc) \
+	exit $$status
+
+# Tile pin alignment, channels and TopMetal2 spacing on the top's final
+# layout, by the top's floorplan checks run on its final database. Only the
+# checks named here are judged; the rest are the floorplan's, judged in CI.
+# The tile's routing layers are judged by sign-off's routing check.
+FINAL_DATABASE ?= build/esm_sampler/6_final.odb
+final_layout_checks = tile_row tile_pins topmetal2_straps
+
+final-layout:
+	@$(MAKE) --no-print-directory DESIGN=esm_sampler final-layout-top
+
+final-layout-top:
+	@mkdir -p $(CHECKS)/final_layout
+	@log=$(CHECKS)/final_layout/esm_sampler.log; \
+	CHECK_DATABASE=$(FINAL_DATABASE) $(OPENROAD) scripts/check_floorplan_top.tcl > $$log 2>&1; \
+	status=0; \
+	if grep "^FAIL load" $$log; then exit 1; fi; \
+	for check in $(final_layout_checks); do \
+	    line=$$(grep "^\(PASS\|FAIL\) $$check:" $$log); \
+	    if [ -z "$$line" ]; then line="FAIL $$check: not reported in $$log"; fi; \
+	    echo "$$line"; \
+	    case "$$line" in FAIL*) status=1;; esac; \
+	done; \
+	exit $$status
+
+# Static IR drop of both levels added
+ir-drop:
+	@tclsh scripts/ir_drop.tcl $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# Idle power against the workload
+# The bench runs on the flat final netlists in Verilator, with cell models
+# that Yosys writes from the kit's Liberty and the kit's SRAM models. Each
+# run goes twice: once for the bench's figures of its window, once tracing
+# that window into SAIF.
+power_dir = $(CHECKS)/power
+power_cells = $(power_dir)/cells.v
+
+$(power_dir)/power_sim: $(final_netlists) scripts/power_activity.sv scripts/clock_gate_model.v tb/esm_tb.sv model/esm_model_pkg.sv
+	@mkdir -p $(power_dir)
+	yosys -q -p "read_liberty -ignore_miss_func $(word 1,$(TYPICAL_CHECK_LIBERTY)); write_verilog -noattr $(power_cells)"
+	verilator --binary --timing --trace-saif --trace-underscore -DFUNCTIONAL \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --threads 1 -j $(CHECK_THREADS) \
+	    --top-module power_activity -Mdir $(power_dir)/obj -o ../power_sim \
+	    $(power_cells) scripts/clock_gate_model.v $(SRAM_MODELS) $(TILE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v \
+	    model/esm_model_pkg.sv tb/esm_tb.sv scripts/power_activity.sv > $(power_dir)/build.log 2>&1 \
+	    || { tail -20 $(power_dir)/build.log; exit 1; }
+
+idle-power:
+	@for file in $(final_netlists); do \
+	    [ -f $$file ] || { echo "FAIL idle power: $$file does not exist"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory $(power_dir)/power_sim
+	@for run in idle workload; do \
+	    $(power_dir)/power_sim +test=$$run > $(power_dir)/$${run}_figures.log 2>&1; \
+	    start=$$(awk "/^FIGURE $${run}_start_ns/ {print \$$3}" $(power_dir)/$${run}_figures.log); \
+	    end=$$(awk "/^FIGURE $${run}_end_ns/ {print \$$3}" $(power_dir)/$${run}_figures.log); \
+	    if [ -z "$$start" ] || [ -z "$$end" ] || ! grep -q "^BENCH PASS" $(power_dir)/$${run}_figures.log; then \
+	        echo "FAIL $$run activity: the bench gave no window or failed on the netlist, see $(power_dir)/$${run}_figures.log"; exit 1; \
+	    fi; \
+	    rm -f $(power_dir)/$$run.saif; \
+	    $(power_dir)/power_sim +test=$$run +activity_start_ns=$$start +activity_end_ns=$$end \
+	        +activity_file=$(power_dir)/$$run.saif > $(power_dir)/$$run.log 2>&1; \
+	    echo "$$start $$end" > $(power_dir)/$$run.window; \
+	done
+	@POWER_CORNER=typ_1p20V_25C POWER_LIBERTY="$(TYPICAL_CHECK_LIBERTY)" POWER_SDC=constraints/esm_sampler.sdc \
+	    TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) ACTIVITY_SCOPE=power_activity/bench/dut \
+	    IDLE_SAIF=$(power_dir)/idle.saif IDLE_WINDOW_NS="$$(cat $(power_dir)/idle.window)" \
+	    WORKLOAD_SAIF=$(power_dir)/workload.saif WORKLOAD_WINDOW_NS="$$(cat $(power_dir)/workload.window)" \
+	    $(STA) scripts/idle_power.tcl > $(power_dir)/power.log 2>&1; \
+	status=$$?; \
+	grep "^PASS\|^FAIL\|power:" $(power_dir)/power.log; \
+	exit $$status
