@@ -24,17 +24,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "esm_tb",
+    "files": [
+      "model/esm_model_pkg.sv",
+      "tb/esm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=gaps",
+      "+test=forwarding",
+      "+test=resets_traffic",
+      "+test=resets_minimum +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_sweep",
+      "+test=overrun",
+      "+test=snapshot",
+      "+test=lms",
+      "+test=skew",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "model": "model/esm_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "esm_tile"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": null},
+  "flow": {
+    "config": "flow/esm_sampler/config.mk",
+    "sdc": [
+      "constraints/esm_sampler.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

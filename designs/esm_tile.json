@@ -1,11 +1,21 @@
 {
   "top": "esm_tile",
-  "files": ["rtl/esm_tile.v"],
+  "files": [
+    "rtl/esm_tile.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.518, "target_ns": 7.518}
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "esm_tb",
     "files": [
@@ -33,13 +43,36 @@
     ],
     "inc": [],
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=gaps",
+      "+test=forwarding",
+      "+test=resets_traffic",
+      "+test=resets_minimum +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_sweep",
+      "+test=overrun",
+      "+test=snapshot",
+      "+test=lms",
+      "+test=skew",
+      "+test=registers"
+    ],
+    "seconds": 20,
+    "data": []
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/esm_model_pkg.sv",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/esm_tile/config.mk", "sdc": ["constraints/esm_tile.sdc"]},
+  "flow": {
+    "config": "flow/esm_tile/config.mk",
+    "sdc": [
+      "constraints/esm_tile.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
