@@ -14,13 +14,18 @@ OPENROAD = openroad -no_init -no_splash -exit
 PYTHON_EXE ?= python3
 kit_files = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIBERTY) $(FAST_LIBERTY) $(LAYER_RC)
 
-.PHONY: synth floorplan place check-floorplan signoff-early tile FORCE
+.PHONY: synth floorplan place cts global-route route final views check-floorplan signoff-early signoff-backend tile FORCE
 FORCE:
 
 # Flow stages
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+views: $(BUILD)/views/$(DESIGN).lef
 
 $(BUILD)/1_synth.v: FORCE
 	@$(STAGE) $@ "flow/synth.tcl $(ABC_SCRIPT) $(RTL_FILES) $(SLOW_LIBERTY)" \
@@ -37,6 +42,39 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
 	    "$(platform_settings) $(place_settings) TOOL_VERSIONS" \
 	    sh -c "$(OPENROAD) flow/place.tcl && $(PYTHON_EXE) flow/image.py $(BUILD)/3_place.def $(BUILD)/reports/place.png $(TECH_LEF) $(CELL_LEF)"
 
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
+	@$(STAGE) $@ "$(BUILD)/3_place.hash flow/load.tcl flow/tree.tcl flow/cts.tcl $(SDC_FILE) $(level_files) $(kit_files)" \
+	    "$(platform_settings) $(cts_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/cts.tcl
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb FORCE
+	@$(STAGE) $@ "$(BUILD)/4_cts.hash flow/load.tcl flow/tree.tcl flow/global_route.tcl $(SDC_FILE) $(level_files) $(kit_files)" \
+	    "$(platform_settings) $(global_route_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/global_route.tcl
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAGE) $@ "$(BUILD)/5_1_grt.hash flow/load.tcl flow/tree.tcl flow/route.tcl $(SDC_FILE) $(level_files) $(kit_files)" \
+	    "$(platform_settings) $(route_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/route.tcl
+
+# The GDS is streamed from the final DEF in the same stage, and the picture from the GDS
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb FORCE
+	@$(STAGE) $@ "$(BUILD)/5_2_route.hash flow/load.tcl flow/tree.tcl flow/final.tcl flow/gds.py flow/gds_image.py $(SDC_FILE) $(level_files) $(kit_files) $(RCX_RULES) $(LAYER_MAP) $(CELL_GDS)" \
+	    "$(platform_settings) $(final_settings) TOOL_VERSIONS" \
+	    sh -c "$(OPENROAD) flow/final.tcl && \
+	        $(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(DESIGN) $(LAYER_MAP) $(CELL_GDS) $(TECH_LEF) $(CELL_LEF) && \
+	        QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_image.py $(BUILD)/6_final.gds $(BUILD)/reports/final.png"
+
+# Hand-off views, one OpenROAD run for each corner
+view_corners = slow:$(SLOW_LIBERTY) typ:$(TYPICAL_LIBERTY) fast:$(FAST_LIBERTY)
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/6_final.odb FORCE
+	@$(STAGE) $@ "$(BUILD)/6_final.hash flow/tree.tcl flow/views.tcl $(SDC_FILE) $(level_files) $(kit_files) $(TYPICAL_LIBERTY)" \
+	    "$(platform_settings) $(view_settings) TOOL_VERSIONS" \
+	    sh -c 'for view in $(view_corners); do \
+	        VIEW_CORNER=$${view%%:*} VIEW_LIBERTY=$${view#*:} $(OPENROAD) flow/views.tcl || exit 1; \
+	    done'
+
 # Checks
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -44,7 +82,26 @@ check-floorplan: $(BUILD)/3_place.odb
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
 
+signoff-backend: $(BUILD)/6_final.odb
+	signoff run signoff/$(DESIGN).toml --only logic,timing,layout,decks --out $(BUILD)/signoff_backend -j $(THREADS)
+
 # Levels
 tile:
 	$(MAKE) DESIGN=esm_tile place check-floorplan signoff-early
 include flow/esm_sampler.mk
+include flow/checks.mk
+
+# Continuous integration
+# The bench, its mutants and the lock at both levels; the tile through
+# placement with its floorplan, supply and early sign-off checks; the top's
+# constraints on its synthesized netlist; the four-state run of the RTL.
+CI_THREADS ?= 8
+
+ci:
+	signoff run signoff/esm_tile.toml --only lock,design,bench,mutants --out build/ci/esm_tile_function -j $(CI_THREADS)
+	signoff run signoff/esm_sampler.toml --only lock,design,bench,mutants --out build/ci/esm_sampler_function -j $(CI_THREADS)
+	$(MAKE) DESIGN=esm_tile place check-floorplan signoff-early
+	CHECK_DATABASE=build/esm_tile/3_place.odb $(OPENROAD) scripts/check_supply.tcl
+	$(MAKE) DESIGN=esm_sampler synth
+	signoff run signoff/esm_sampler.toml --early build/esm_sampler/1_synth.v --out build/ci/esm_sampler_early -j $(CI_THREADS)
+	$(MAKE) xcheck

@@ -1,6 +1,7 @@
 # Sampler top: its own floorplan and placement, with the tile and the SRAMs as macros
 
-.PHONY: top top-synth top-floorplan top-place tile-views top-check-floorplan top-signoff-early
+.PHONY: top top-synth top-floorplan top-place tile-views top-check-floorplan top-signoff-early \
+    top-cts top-global-route top-route top-final top-signoff-backend
 
 top:
 	$(MAKE) DESIGN=esm_sampler top-place top-check-floorplan top-signoff-early
@@ -49,11 +50,47 @@ top-place: top-floorplan
 	    "$(platform_settings) $(place_settings) TOOL_VERSIONS" \
 	    sh -c "$(OPENROAD) flow/esm_sampler/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/esm_sampler/image.tcl"
 
+# Clock tree, routing and the final layout
+# The tree stage runs in four sessions, each from the last one's database:
+# the tree, the inferred gates, the balance and the repair.
+cts_scripts = flow/esm_sampler/clock_tree.tcl $(foreach script,cts cts_gates cts_balance cts_repair,flow/esm_sampler/$(script).tcl)
+
+top-cts: top-place
+	@$(STAGE) $(BUILD)/4_cts.odb \
+	    "$(BUILD)/3_place.hash flow/load.tcl flow/tree.tcl $(cts_scripts) $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
+	    "$(platform_settings) $(cts_settings) TOOL_VERSIONS" \
+	    sh -c "$(foreach script,cts cts_gates cts_balance cts_repair,$(OPENROAD) flow/esm_sampler/$(script).tcl && ) true"
+
+top-global-route: top-cts
+	@$(STAGE) $(BUILD)/5_1_grt.odb \
+	    "$(BUILD)/4_cts.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/global_route.tcl $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
+	    "$(platform_settings) $(global_route_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/esm_sampler/global_route.tcl
+
+top-route: top-global-route
+	@$(STAGE) $(BUILD)/5_2_route.odb \
+	    "$(BUILD)/5_1_grt.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/route.tcl $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
+	    "$(platform_settings) $(route_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/esm_sampler/route.tcl
+
+# The GDS is streamed from the final DEF with the SRAMs' and the tiles' GDS
+# merged in, and the picture is drawn from the GDS
+top-final: top-route
+	@$(STAGE) $(BUILD)/6_final.odb \
+	    "$(BUILD)/5_2_route.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/final.tcl flow/esm_sampler/gds.py flow/gds_image.py $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES) $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)" \
+	    "$(platform_settings) $(final_settings) TOOL_VERSIONS" \
+	    sh -c "$(OPENROAD) flow/esm_sampler/final.tcl && \
+	        $(PYTHON_EXE) flow/esm_sampler/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(DESIGN) $(LAYER_MAP) $(CELL_GDS) '$(MACRO_GDS)' $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) && \
+	        QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_image.py $(BUILD)/6_final.gds $(BUILD)/reports/final.png"
+
 # Checks
 top-check-floorplan: top-place
 	$(OPENROAD) scripts/check_floorplan_top.tcl
 
 top-signoff-early: top-place
 	signoff run signoff/esm_sampler.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
+
+top-signoff-backend: top-final
+	signoff run signoff/esm_sampler.toml --only timing,layout --out $(BUILD)/signoff_backend -j $(THREADS)
 
 endif

@@ -21,6 +21,17 @@ hierarchy -check -top $design
 # is named after its register rather than after another name of its signal.
 yosys proc
 setattr -set keep 1 {t:$*dff*} {%co:+[Q]} w:* %i
+
+# Equal registers kept apart
+# Registers of the level's list keep their own flip-flops even where another
+# register holds the same value, such as the tile's east feedthrough and its
+# newest history window. A merged pair would leave the east register off the
+# east edge and an RTL register without a partner in the netlist.
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS) ne ""} {
+    foreach register $::env(SYNTH_KEEP_REGISTERS) {
+        setattr -set keep 1 w:$register {%ci1:+[Q]} {t:$*dff*} %i
+    }
+}
 synth -top $design -flatten {*}$::env(SYNTH_OPTIONS) -run :fine
 synth -top $design {*}$::env(SYNTH_OPTIONS) -run fine:check
 opt_clean -purge

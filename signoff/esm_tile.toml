@@ -91,3 +91,10 @@ driver = "sg13g2_buf_4"
 name = ["clk"]
 modes = ["func", "scan_shift"]
 driver = "sg13g2_buf_8"
+
+# Kit SRAMs that the top's testbench instantiates around the tile
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -87,7 +87,64 @@ export SYNCHRONIZER_FLOPS =
 export PLACE_DENSITY = 0.60
 export READ_REGISTER_BAND = 20
 
+# Clock tree
+# clk comes in on the west edge and runs along the north strip to the root
+# at the die centre, where clock_control's gates are placed. The kit's
+# Liberty allows a fanout of 8 on every net, clock nets included, so leaf
+# clusters hold at most 8 sinks.
+export ROOT_GATES = u_clock_control.u_*_gate.u_cell
+export TILE_GATE = u_clock_control.u_tile*_gate.u_cell
+export TRUNK_BUFFER = sg13g2_buf_16
+export TRUNK_SPACING = 300
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUFFER_DISTANCE = 400
+export TRUNK_LANE_PITCH = 7.56
+# A buffer of the delay chains, driving the next one, takes about 0.125 ns
+# at the slow corner.
+export DELAY_BUFFER = sg13g2_buf_4
+export DELAY_STEP = 0.125
+
+# Routing layers of the top's own nets: Metal1 carries pin access only
+export SIGNAL_LAYER_RANGE = Metal2-TopMetal2
+export CLOCK_LAYER_RANGE = Metal2-TopMetal2
+
+# Repair after the tree
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.10
+export FREE_TEST_PORTS = test_mode scan_enable
+export CORNER_CAPACITANCE = slow 1.12 typ 1.0 fast 0.88
+
+# Global route
+# Metal2 and Metal3 carry most of the pin access and the short wires, so they
+# keep more of their tracks in reserve, as at the tile.
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15
+export CONGESTION_ITERATIONS = 50
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 5
+
+# Detailed route
+# Decap cells break the kit's Metal1 spacing rule, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DETAILED_ROUTE_ITERATIONS = 64
+export ANTENNA_ROUTE_ROUNDS = 3
+
+# Final layout
+# Parasitics come from the kit's extraction rules, which are nominal, with
+# each corner's capacitance scaled as at the tile.
+KIT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech
+export RCX_RULES = $(KIT_TECH)/librelane/openrcx/IHP_rcx_patterns.rules
+export LAYER_MAP = $(KIT_TECH)/klayout/tech/sg13g2.map
+export CELL_GDS = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
+export MACRO_GDS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE_BUILD)/6_final.gds
+
 synth_settings += DESIGN RTL_FILES SYNTH_OPTIONS ABC_DELAY_PS CLOCK_GATE_MIN_FLOPS
 floorplan_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY PLACE_SITE CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y SRAM_GAP PORT_GAP MINIMUM_STRIP TILE_CHANNEL EAST_REGION MACRO_HALO TOP_LAYERS TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET SRAM_M5_WIDTH SRAM_M5_PITCH SRAM_M5_OFFSET SCAN_FLOP_CELLS SCAN_ENABLE_PORT SCAN_ENABLE_PIN
 place_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY PLACE_DENSITY READ_REGISTER_BAND MACRO_HALO HISTOGRAM_SRAM SNAPSHOT_SRAM SCAN_FLOP_CELLS SCAN_DATA_PIN SCAN_IN_PORTS SCAN_OUT_PORTS SYNCHRONIZER_FLOPS
+cts_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY ROOT_GATES TILE_GATE TRUNK_BUFFER TRUNK_SPACING CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE TRUNK_LANE_PITCH DELAY_BUFFER DELAY_STEP SIGNAL_LAYER_RANGE CLOCK_LAYER_RANGE SETUP_MARGIN HOLD_MARGIN FREE_TEST_PORTS CORNER_CAPACITANCE
+global_route_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY SIGNAL_LAYER_RANGE CLOCK_LAYER_RANGE CORNER_CAPACITANCE FREE_TEST_PORTS GLOBAL_ROUTE_ADJUSTMENTS CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS HOLD_MARGIN
+route_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY SIGNAL_LAYER_RANGE CLOCK_LAYER_RANGE CORNER_CAPACITANCE FREE_TEST_PORTS FILL_CELLS DETAILED_ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_ROUTE_ROUNDS
+final_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY RCX_RULES CORNER_CAPACITANCE LAYER_MAP CELL_GDS MACRO_GDS
 level_files = constraints/esm_sampler_interface.sdc flow/esm_sampler/config.mk flow/esm_sampler/views.tcl flow/esm_sampler/floorplan.tcl flow/esm_sampler/pins.tcl flow/esm_sampler/pdn.tcl

@@ -1,0 +1,46 @@
+# Balance of the top's registers against the tile registers
+source flow/load.tcl
+source flow/tree.tcl
+source flow/esm_sampler/views.tcl
+source flow/esm_sampler/clock_tree.tcl
+
+read_tree_stage $build/4_2_gates.odb
+set block [ord::get_db_block]
+
+# The top's registers and the tile registers must see one edge. The free
+# clock's registers, each group gate's registers and the four tile gates
+# together are parts, the tile registers counted at their pin's arrival plus
+# the tile's own insertion. Each part but the latest gets buffers in series
+# at its root, as many as bring it to the latest at DELAY_STEP a buffer.
+set insertion [tile_insertion [tile_liberty slow]]
+set free_buffer [[[$block findNet clk_free_0] getFirstOutput] getInst]
+set parts [list [list free [list [$free_buffer findITerm A]] [registers_below [$block findNet clk_free_0]] 0.0]]
+foreach gate [group_gates] {
+    lappend parts [list [$gate getName] [list [$gate findITerm CLK]] [registers_below [[$gate findITerm GCLK] getNet]] 0.0]
+}
+set tiles [lmap name {u_tile0 u_tile1 u_tile2 u_tile3} {$block findInst $name}]
+lappend parts [list tiles [lmap gate [tile_gates] {$gate findITerm CLK}] [lmap tile $tiles {$tile findITerm clk}] $insertion]
+
+set arrivals {}
+foreach part $parts {
+    lassign $part name loads sinks offset
+    dict set arrivals $name [expr {[mean_arrival $sinks slow] + $offset}]
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+set report [open $reports/cts_balance.txt w]
+puts $report "tile_insertion_slow_ns [format %.3f $insertion]"
+puts $report "target_ns [format %.3f $target]"
+foreach part $parts {
+    lassign $part name loads sinks offset
+    set count [expr {int(round(($target - [dict get $arrivals $name]) / $::env(DELAY_STEP)))}]
+    puts $report "$name [format %.3f [dict get $arrivals $name]] ns, $count buffers"
+    if {$count > 0} {
+        set location [lmap value [[[lindex $loads 0] getInst] getLocation] {ord::dbu_to_microns $value}]
+        insert_chain [[lindex $loads 0] getNet] $loads $count $::env(DELAY_BUFFER) $location clk_delay_[regsub -all {\W+} $name _]
+    }
+}
+close $report
+detailed_placement
+
+write_db $build/4_3_balance.odb
