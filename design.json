@@ -68,7 +68,7 @@
       "+test=snapshot",
       "+test=lms",
       "+test=skew",
-      "+test=registers"
+      "+test=registers +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/specification.rst",

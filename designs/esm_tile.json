@@ -55,7 +55,7 @@
       "+test=snapshot",
       "+test=lms",
       "+test=skew",
-      "+test=registers"
+      "+test=registers +verilator+rand+reset+0"
     ],
     "seconds": 20,
     "data": []

@@ -237,7 +237,7 @@ histograms and frames the correlator windows. Its states are:
      - what happens
      - next
    * - clear
-     - writes 0 to all 256 bins of every lane, one bin a cycle (about 260 cycles)
+     - writes 0 to all 256 bins of every lane, one bin a cycle (259 cycles)
      - count if a window was started, else idle
    * - idle
      - nothing is counted; bin reads are served
@@ -247,6 +247,7 @@ histograms and frames the correlator windows. Its states are:
      - scan, or after an overrun clear (continuous) or idle
    * - scan
      - reads all 256 bins of all eight lanes and finds each lane's largest bin
+       (261 cycles)
      - clear (continuous) or idle
 
 The controller enters clear after every release of ``rst_n``, and every
@@ -266,6 +267,23 @@ they were. After a scan, the maxima are written, ``results_ready`` is set and
 ``WINDOW_COUNT`` advances. With ``CONTROL.continuous`` set, the controller
 then starts the next window at once (clear, then count); otherwise it goes to
 idle.
+
+A clear and a scan each wait three cycles before they touch the SRAMs, so
+that the write of the last counted sample has landed. A clear lasts exactly
+259 cycles. If its first cycle is cycle *c*, the first window that can be
+counted is the one in stage 4 in cycle *c*\ +259, and a controller bound for
+idle is idle from that cycle on. After a release of ``rst_n``, the first cycle
+of the clear is the one that begins at the third rising edge of ``clk`` at
+which ``rst_n`` is high.
+
+A scan lasts exactly 261 cycles. If the last counted window is in stage 4 in
+cycle *n*, the scan holds cycles *n*\ +1 to *n*\ +261. The maxima,
+``results_ready`` and ``WINDOW_COUNT`` change at the edge that begins cycle
+*n*\ +262, and the controller is in its next state from that cycle. In
+continuous mode the next clear therefore begins in cycle *n*\ +262, and the
+first window that the next window can count is in cycle *n*\ +521. An
+overrun skips the scan, so its clear begins in cycle *n*\ +1 and counting can
+resume in cycle *n*\ +260.
 
 The scan finds for each lane the largest count and the lowest bin that holds
 it. ``COMMAND.abort`` ends a count or scan at once and goes to idle; the bins

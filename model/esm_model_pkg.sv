@@ -6,6 +6,10 @@ package esm_model_pkg;
   localparam int TILE_SETTLE_CYCLES = 40;
   localparam logic [31:0] BLOCK_ID = 32'h45534D01;
 
+  // Window controller phases, from the first cycle in the state to the edge that leaves it
+  localparam int CLEAR_CYCLES = 259;
+  localparam int SCAN_CYCLES = 261;
+
   // Register addresses
   localparam int ADDRESS_ID = 'h0000;
   localparam int ADDRESS_CONTROL = 'h0001;
@@ -265,16 +269,13 @@ package esm_model_pkg;
   endclass
 
   // Window controller, histogram contents, tile results and their counters.
-  // The clear and scan lengths are known only approximately, so the model
-  // keeps one of these for every pair of lengths that the ports have not yet
-  // ruled out, and drops a pair when a read disagrees with it. Each one is
-  // woken only when its phase ends or its window is complete.
+  // Where the order of a status clear and a scan is free, the model keeps one
+  // of these for each outcome and drops one when a read disagrees with it.
+  // Each one is woken only when its phase ends or its window is complete.
 
   class esm_window;
     esm_stream stream;
     esm_shared shared;
-    int scan_cycles;
-    int clear_cycles;
 
     int state;
     longint phase_end;
@@ -305,11 +306,9 @@ package esm_model_pkg;
     bit dead;
     string death;
 
-    function new(esm_stream shared_stream, esm_shared shared_values, int scan_length, int clear_length);
+    function new(esm_stream shared_stream, esm_shared shared_values);
       stream = shared_stream;
       shared = shared_values;
-      scan_cycles = scan_length;
-      clear_cycles = clear_length;
       candidates = new();
       child = null;
       dead = 0;
@@ -319,7 +318,7 @@ package esm_model_pkg;
 
     function esm_window copy();
       esm_window twin;
-      twin = new(stream, shared, scan_cycles, clear_cycles);
+      twin = new(stream, shared);
       twin.state = state;
       twin.phase_end = phase_end;
       twin.go_count = go_count;
@@ -350,7 +349,7 @@ package esm_model_pkg;
     function void kill(string reason);
       if (dead) return;
       dead = 1;
-      death = $sformatf("scan %0d clear %0d: %s", scan_cycles, clear_cycles, reason);
+      death = reason;
     endfunction
 
     function void reset();
@@ -405,22 +404,20 @@ package esm_model_pkg;
       fuzzy_low = 1;
       fuzzy_high = 0;
       go_count = then_count;
-      phase_end = from_cycle + clear_cycles - 1;
+      phase_end = from_cycle + CLEAR_CYCLES - 1;
       change(WINDOW_CLEAR, from_cycle);
     endfunction
 
     // The controller leaves reset in cycle release_cycle and clears first
     function void release_reset(longint release_cycle);
       enter_clear(release_cycle, 0);
-      fuzzy_low = phase_end - 3;
-      fuzzy_high = phase_end + 3;
     endfunction
 
     function void take_last(longint cycle);
       result_old = result;
       foreach (result[lag]) result[lag] = stream.window_result(first_cycle, cycle, lag);
       result_cycle = cycle;
-      phase_end = cycle + scan_cycles;
+      phase_end = cycle + SCAN_CYCLES;
       change(WINDOW_SCAN, cycle + 1);
     endfunction
 
@@ -505,7 +502,7 @@ package esm_model_pkg;
       end
       if (state != WINDOW_IDLE) return;
       enter_clear(cycle, 1);
-      fuzzy_low = request_cycle + clear_cycles;
+      fuzzy_low = request_cycle + CLEAR_CYCLES;
       fuzzy_high = phase_end + 1;
     endfunction
 
@@ -613,7 +610,7 @@ package esm_model_pkg;
       if (uncertain_result && !uncertain_phase) collect(1);
     endfunction
 
-    // Keep this pair only if the read agrees with it
+    // Keep this outcome only if the read agrees with it
     function void resolve(int address, logic [31:0] data, logic [31:0] mask, bit acknowledged_in_reset);
       bit matched;
       bit unknown;
@@ -736,18 +733,14 @@ package esm_model_pkg;
     bit trim_pending[LANES];
     logic [5:0] trim_written[LANES];
 
-    function new(int scan_low, int scan_high, int clear_low, int clear_high);
+    function new();
+      esm_window controller;
       stream = new();
       shared = new();
       shared.read_pending = 0;
       shared_read = new();
-      for (int scan_length = scan_low; scan_length <= scan_high; scan_length++) begin
-        for (int clear_length = clear_low; clear_length <= clear_high; clear_length++) begin
-          esm_window pair;
-          pair = new(stream, shared, scan_length, clear_length);
-          windows.push_back(pair);
-        end
-      end
+      controller = new(stream, shared);
+      windows.push_back(controller);
       cycle = 0;
       epoch = 0;
       errors = 0;
@@ -1233,7 +1226,7 @@ package esm_model_pkg;
         else alive.push_back(windows[index]);
       end
       if (alive.size() == 0) begin
-        error("no pair of clear and scan lengths is consistent with what the block did; the last reasons:");
+        error("no outcome of the window controller is consistent with what the block did; the last reasons:");
         foreach (deaths[index]) if (index >= deaths.size() - 6) $display("  %s", deaths[index]);
       end
       windows = alive;

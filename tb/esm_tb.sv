@@ -66,7 +66,7 @@ module esm_tb;
   endfunction
 
   task automatic finish_run();
-    $display("model: %0d pairs of clear and scan lengths left", model.candidates_left());
+    $display("model: %0d outcomes of the window controller left", model.candidates_left());
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end
@@ -180,7 +180,8 @@ module esm_tb;
   real first_output_ns;
   real last_output_ns;
 
-  always @(negedge rst_n) checking <= 1;
+  // The power-up reset is judged only from its minimum length on
+  always @(negedge rst_n) if ($realtime > 0) checking <= 1;
 
   always @(negedge clk) begin
     if (model != null) begin
@@ -249,7 +250,7 @@ module esm_tb;
   int longest_access;
 
   always @(negedge cfg_rst_n) begin
-    cfg_checking <= 1;
+    if ($realtime > 0) cfg_checking <= 1;
     cfg_reset_seen <= 1;
   end
 
@@ -427,9 +428,15 @@ module esm_tb;
     write_register(ADDRESS_SKEW_CONTROL, skew_control);
   endtask
 
+  // Both resets are held low from time 0, as at power-up. From the registers run's
+  // zero start the reset has no edge, so the gated groups reach their reset state
+  // only through clock edges during reset. Outputs are checked from the minimum length on.
   task automatic power_up();
+    #(minimum_reset_ns());
+    checking = 1;
+    cfg_checking = 1;
     cycles(6);
-    pulse_reset(1, 1, minimum_reset_ns() + 100.0);
+    release_resets(1, 1);
     wait_controller_idle();
   endtask
 
@@ -461,6 +468,10 @@ module esm_tb;
     if (compute) rst_n = 0;
     if (configuration) cfg_rst_n = 0;
     #(length_ns);
+    release_resets(compute, configuration);
+  endtask
+
+  task automatic release_resets(bit compute, bit configuration);
     while ((compute && !clear_of_clk($realtime)) || (configuration && !clear_of_cfg_clk($realtime))) #0.25;
     if (compute) rst_n = 1;
     if (configuration) cfg_rst_n = 1;
@@ -629,9 +640,24 @@ module esm_tb;
         window[8*lane +: 8] = index % (lane + 1) == 0 ? repeated[lane] : other;
       end
       for (int lane = 4; lane < LANES; lane++) window[8*lane +: 8] = alphabet[$urandom_range(2)];
+
+      // Zero samples share bin 0x80 with the invalid windows, which must never forward a count.
+      // Each group of three valid windows ends with zeros, and a gap of one to three cycles
+      // covers the cycle three before them.
+      if (index >= 330) begin
+        int place;
+        int gap_length;
+        place = (index - 330) % 3;
+        gap_length = (index - 330) / 3 % 3 + 1;
+        for (int lane = 0; lane < LANES; lane++)
+          if (place == 2) window[8*lane +: 8] = 8'h00;
+          else if (window[8*lane +: 8] == 8'h00) window[8*lane +: 8] = 8'h01;
+        if (place == gap_length - 1) present_gap(gap_length);
+      end
+
       present(window, 1);
       if (index >= 120 && index < 240 && $urandom_range(2) == 0) present_gap($urandom_range(4, 1));
-      if (index >= 240 && index % 5 == 0) present_gap(1);
+      if (index >= 240 && index < 330 && index % 5 == 0) present_gap(1);
     end
     wait_stream();
     cycles(60);
@@ -641,6 +667,7 @@ module esm_tb;
     for (int lane = 4; lane < LANES; lane++) begin
       foreach (alphabet[index]) read(ADDRESS_BIN + 256 * lane + (alphabet[index] ^ 8'h80));
     end
+    for (int lane = 0; lane < LANES; lane++) read(ADDRESS_BIN + 256 * lane + 8'h80);
     write_register(ADDRESS_STATUS, 1);
 
     // Ties: the lowest bin holding the largest count wins
@@ -945,6 +972,25 @@ module esm_tb;
     read(ADDRESS_SNAPSHOT_GAPS1);
     read_snapshot(1, 0);
     read_snapshot(1, 1);
+
+    // Each later capture restarts its own gap count and leaves the other one
+    write_register(ADDRESS_COMMAND, 4);
+    present(random_window(), 1);
+    present_gap(4700);
+    present_capture(1, 3);
+    wait_stream();
+    read(ADDRESS_SNAPSHOT_GAPS1);
+    read(ADDRESS_SNAPSHOT_GAPS0);
+    write_register(ADDRESS_COMMAND, 4);
+    present_capture(1, 2);
+    wait_stream();
+    read(ADDRESS_SNAPSHOT_GAPS1);
+    read(ADDRESS_SNAPSHOT_GAPS0);
+    write_register(ADDRESS_COMMAND, 4);
+    present_capture(1, 2);
+    wait_stream();
+    read(ADDRESS_SNAPSHOT_GAPS0);
+    read(ADDRESS_SNAPSHOT_GAPS1);
   endtask
 
   // Closed offset and gain loops with a converter model
@@ -1005,6 +1051,18 @@ module esm_tb;
       if (gain_error > 0.02 || gain_error < -0.02) fail($sformatf("lane %0d gain did not converge", lane));
       if (mean_error > 0.5 || mean_error < -0.5) fail($sformatf("lane %0d level differs from lane 0", lane));
       if (magnitude_ratio > 1.02 || magnitude_ratio < 0.98) fail($sformatf("lane %0d amplitude differs from lane 0", lane));
+    end
+
+    // Every step size, with half of the lanes frozen in turn
+    for (int round = 0; round < 8; round++) begin
+      logic [7:0] frozen[8] = '{8'hAA, 8'h55, 8'hCC, 8'h33, 8'hF0, 8'h0F, 8'h96, 8'h69};
+      configure_loops({8'd0, 4'((3 * round + 1) % 8), 4'(round), frozen[round], 8'h03}, 0, 0);
+      generator_cycles = 500;
+      wait_stream();
+      for (int lane = 1; lane < LANES; lane++) begin
+        read(ADDRESS_OFFSET + lane);
+        read(ADDRESS_GAIN + lane);
+      end
     end
   endtask
 
@@ -1074,6 +1132,22 @@ module esm_tb;
     read(ADDRESS_COMMAND);
     write_register(ADDRESS_STATUS, 32'hFFFF_FFFE);
     read(ADDRESS_STATUS);
+
+    // Every register written before any is read back
+    repeat (2) begin
+      write_random_registers();
+      read_all_registers();
+    end
+
+    // Lane 0's freeze bit, then the same bit in the neighbouring registers
+    write_register(ADDRESS_LMS_CONTROL, 32'h0000_0100);
+    write_register(ADDRESS_SKEW_CONTROL, 32'h0000_0000);
+    write_register(ADDRESS_SKEW_THRESHOLD, 32'h0000_0000);
+    read(ADDRESS_LMS_CONTROL);
+    write_register(ADDRESS_LMS_CONTROL, 32'h0000_FE00);
+    write_register(ADDRESS_SKEW_THRESHOLD, 32'h0000_0100);
+    write_register(ADDRESS_WINDOW_LENGTH, 32'h0000_0100);
+    read(ADDRESS_LMS_CONTROL);
     restore_front_end();
 
     // Busy bin reads in clear, count and scan; a start outside idle is ignored
@@ -1157,8 +1231,10 @@ module esm_tb;
   endtask
 
   initial begin
-    rst_n = 1;
-    cfg_rst_n = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    // Every run but resets_minimum powers up in reset
+    rst_n = test_name == "resets_minimum";
+    cfg_rst_n = test_name == "resets_minimum";
     adc_data = 0;
     adc_valid = 0;
     cfg_req = 0;
@@ -1184,11 +1260,9 @@ module esm_tb;
     ack_high_after_request = 0;
     longest_access = 0;
     verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    // Scan lengths of 256 to 296 cycles and clear lengths of 250 to 296 cycles
-    model = new(256, 296, 250, 296);
+    model = new();
     setup_source(30.0, 0.02, 0.2);
 
     case (test_name)
