@@ -70,3 +70,13 @@ utilization follows the specification's definition for each level.
      -
      - 469,454 (top cells), 51.9%
      - :doc:`top-place`
+   * - top-cts-1
+     - ``esm_sampler``
+     - clock tree, global route stopped
+     - -0.692
+     - -36.1
+     - -0.316
+     - not finished
+     -
+     -
+     - :doc:`top-cts-1`
