@@ -80,3 +80,13 @@ utilization follows the specification's definition for each level.
      -
      -
      - :doc:`top-cts-1`
+   * - tile-route-1
+     - ``esm_tile``
+     - GDS, sign-off (logic, timing, layout, decks)
+     - +0.017 (flow), +0.229 (sign-off)
+     - 0
+     - +0.095 (flow), +0.110 (sign-off)
+     - 0
+     - 0
+     - 275,555, 56.9%
+     - :doc:`tile-route-1`

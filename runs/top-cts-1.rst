@@ -1,7 +1,8 @@
 top-cts-1: first clock tree of the top
 ======================================
 
-The top's first clock tree was built on the routed tile's views (tile-route-1)
+The top's first clock tree was built on the views of a routed tile from an
+earlier pass of the stages in tile-route-1
 with a trunk of eight 16x buffers from the west ``clk`` pin to a root in the
 north strip at the die centre, the eight root gates of ``u_clock_control``
 placed there, four equal-length trunks to the tile clock pins, the SRAM clock
