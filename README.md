@@ -17,8 +17,10 @@ The design is **not signed off**. Both levels are placed at the
 specification's clock. The tile is routed to GDS and passes the sign-off
 command's logic, timing, layout and deck checks (tile-route-1). The top's
 first clock tree misses the skew budget and the top is not routed yet
-(top-cts-1). Open items stand in `signoff/pending`. The figures below come
-from commit 904a77a and the runs it names.
+(top-cts-1). Open items stand in `signoff/pending`. The placement figures
+come from commits a9eef5f (tile) and b966f3d (top), the tile's routed figures
+and the top's clock tree from commit 433e2ac, and the bench figures from
+commit 252641f.
 
 ## Targets and results
 
