@@ -455,6 +455,16 @@ plus the core margins). The tile row is 4 x 825 + 3 x 10 = 3,330 um wide, which
 leaves about 470 um for the front end at the west end and the output register at
 the east edge. All of these figures are resized after the first synthesis.
 
+The first synthesis changed two inputs. The tile came out narrower, 666.72 by
+729.54 um of die at 52% (191 rows of 3.78 um set its height to the tile row),
+and the top's own logic came out at 27,400 cells, 0.469 mm2, about twice the
+plan's figure. Keeping the width that the SRAM rows set, the core becomes
+3,798.72 by 1,236.06 um (die 3,829.44 by 1,266.30 um), and the utilization is
+(0.469 + 0.956) / (4.695 - 4 x 0.486) = 1.425 / 2.750 = 51.9%. The tiles'
+narrower row leaves 1,002 um west of tile 0 for the front end and loops, and
+100 um east of tile 3 for the output register. The run records give the runs
+behind these figures (top-place).
+
 ::
 
    north edge: register port pins
