@@ -90,3 +90,13 @@ utilization follows the specification's definition for each level.
      - 0
      - 275,555, 56.9%
      - :doc:`tile-route-1`
+   * - tile-signoff-1
+     - ``esm_tile``
+     - whole sign-off run, SIGNOFF PASS
+     - +0.229
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 275,555, 56.9%
+     - :doc:`tile-signoff-1`

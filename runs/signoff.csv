@@ -1,0 +1,19 @@
+name,figure,value
+esm_tile,bench_idle_end_ns,20843.3
+esm_tile,bench_idle_start_ns,2608.7
+esm_tile,bench_latency_cycles,5
+esm_tile,bench_sample_rate_msps,1064.11
+esm_tile,bench_workload_end_ns,89103.3
+esm_tile,bench_workload_start_ns,5683.6
+esm_tile,cell_area_um2,275555
+esm_tile,core_area_um2,484131
+esm_tile,die_area_um2,496204
+esm_tile,excepted_endpoints,0
+esm_tile,exceptions,2
+esm_tile,hold_slack_ns,0.110358
+esm_tile,period_ns,7.518
+esm_tile,power_mw,26.6825
+esm_tile,setup_slack_ns,0.228865
+esm_tile,synth_cells,16721
+esm_tile,timed_endpoints,5996
+esm_tile,wire_length_um,609060

@@ -13,9 +13,9 @@ interleaved stream at lags 0 to 15. It is hardened in two levels: the top
 
 ![Placed top: SRAM rows north and south, the four tiles in one row, the front end at the west end](runs/images/esm_sampler_place.png)
 
-The design is **not signed off**. Both levels are placed at the
-specification's clock. The tile is routed to GDS and passes the sign-off
-command's logic, timing, layout and deck checks (tile-route-1). The top's
+The design is **not signed off**. The tile `esm_tile` is: its whole run of
+the sign-off command gives SIGNOFF PASS (tile-signoff-1). Both levels are
+placed at the specification's clock. The top's
 first clock tree misses the skew budget and the top is not routed yet
 (top-cts-1). Open items stand in `signoff/pending`. The placement figures
 come from commits a9eef5f (tile) and b966f3d (top), the tile's routed figures
@@ -30,7 +30,7 @@ uncertainty unless stated.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 7.518 ns (133 MHz) | routed: setup slack +0.229 ns slow, hold +0.110 ns fast (sign-off) | tile-route-1 |
+| compute clock, tile | 7.518 ns (133 MHz) | routed: setup slack +0.229 ns slow, hold +0.110 ns fast | tile-signoff-1 |
 | compute clock, top | 7.518 ns (133 MHz) | placed WNS -0.121 ns; after the first clock tree -0.692 ns | top-place-3, top-cts-1 |
 | sustained sample rate | at least 1064 MS/s | 1064.1 MS/s | bench workload run |
 | latency, ADC input to corrected output | at most 5 cycles | 5 cycles | bench workload run |
@@ -39,8 +39,9 @@ uncertainty unless stated.
 | channels between tiles | at most 20 um | 10.08 um | top-place-3, floorplan check |
 | tile pins lined up across each channel | within one track | 201 pin pairs on one track | top-place-3, floorplan check |
 | planned cells | tile 17,000, top 14,000 | tile 16,721 synthesized, 20,536 routed; top 27,368 without buffers | tile-route-1, top-place-3 |
-| tile DRC and LVS | clean | DRC 0, LVS pass | tile-route-1 |
-| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%; top not measured yet | tile-route-1 |
+| tile DRC and LVS | clean | DRC 0, LVS clean | tile-signoff-1 |
+| tile coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 90.9%; 90% and 85% | tile-signoff-1 |
+| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%; top not measured yet | tile-signoff-1 |
 | clock skew across the compute domain | at most 0.6 ns | tile alone 0.303 ns; top 2.94 ns after its first tree | tile-route-1, top-cts-1 |
 | idle power | at most 15% of full load | not measured yet | |
 | flat timing across tile boundaries | setup and hold met | not measured yet | |
