@@ -105,3 +105,16 @@ ci:
 	$(MAKE) DESIGN=esm_sampler synth
 	signoff run signoff/esm_sampler.toml --early build/esm_sampler/1_synth.v --out build/ci/esm_sampler_early -j $(CI_THREADS)
 	$(MAKE) xcheck
+
+.PHONY: ci signoff
+
+# Sign-off of every level from a clean checkout
+# The tile first, since the top is built on its views and its whole run; then
+# the top to GDS and its run; then the project's own checks. Each step stops
+# the target when it fails.
+signoff:
+	$(MAKE) DESIGN=esm_tile final views
+	signoff run signoff/esm_tile.toml -j $(THREADS)
+	$(MAKE) DESIGN=esm_sampler top-final
+	signoff run signoff/esm_sampler.toml -j $(THREADS)
+	$(MAKE) own-checks

@@ -87,5 +87,6 @@ Other targets:
 | `make DESIGN=esm_tile final views` | tile to GDS and its LEF and Liberty views |
 | `make top` | top through placement, on the tile's final views |
 | `make own-checks` | the project's checks of targets that the sign-off command does not measure |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks; it stops today at the top's routing |
 
 Build results go to `build/`, which is never committed.
