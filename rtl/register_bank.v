@@ -101,6 +101,12 @@ module register_bank (
     reg snapshot_hit;
     reg max_count_hit;
     reg max_bin_hit;
+    reg id_hit;
+    reg window_count_hit;
+    reg overrun_count_hit;
+    reg snapshot_gaps0_hit;
+    reg snapshot_gaps1_hit;
+    reg [7:0] lane_hit;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -119,6 +125,12 @@ module register_bank (
             snapshot_hit <= 1'b0;
             max_count_hit <= 1'b0;
             max_bin_hit <= 1'b0;
+            id_hit <= 1'b0;
+            window_count_hit <= 1'b0;
+            overrun_count_hit <= 1'b0;
+            snapshot_gaps0_hit <= 1'b0;
+            snapshot_gaps1_hit <= 1'b0;
+            lane_hit <= 8'd0;
         end else if (request_start) begin
             control_hit <= request_address == 16'h0001;
             command_hit <= request_address == 16'h0002;
@@ -135,6 +147,12 @@ module register_bank (
             snapshot_hit <= request_address[15:10] == 6'b001000;
             max_count_hit <= request_address[15:3] == 13'h0008;
             max_bin_hit <= request_address[15:3] == 13'h0009;
+            id_hit <= request_address == 16'h0000;
+            window_count_hit <= request_address == 16'h0005;
+            overrun_count_hit <= request_address == 16'h0006;
+            snapshot_gaps0_hit <= request_address == 16'h0007;
+            snapshot_gaps1_hit <= request_address == 16'h0008;
+            lane_hit <= 8'd1 << request_address[2:0];
         end
     end
 
@@ -267,52 +285,56 @@ module register_bank (
     end
 
     // Register read
-    wire [2:0] lane = address[2:0];
-
-    reg [31:0] register_value;
-
-    always @(*) begin
-        register_value = 32'd0;
-        if (address == 16'h0000) begin
-            register_value = BLOCK_ID;
-        end else if (control_hit) begin
-            register_value = {31'd0, continuous};
-        end else if (status_hit) begin
-            register_value = {25'd0, snapshot_done1, snapshot_done0, snapshot_buffer, snapshot_recording,
-                              window_active, histogram_busy, results_ready};
-        end else if (window_length_hit) begin
-            register_value = window_length;
-        end else if (address == 16'h0005) begin
-            register_value = window_count;
-        end else if (address == 16'h0006) begin
-            register_value = overrun_count;
-        end else if (address == 16'h0007) begin
-            register_value = {16'd0, snapshot_gaps0};
-        end else if (address == 16'h0008) begin
-            register_value = {16'd0, snapshot_gaps1};
-        end else if (lms_control_hit) begin
-            register_value = {8'd0, gain_shift, offset_shift, freeze, freeze_reference, 6'd0, gain_enable,
-                              offset_enable};
-        end else if (skew_control_hit) begin
-            register_value = {24'd0, log2_period, 3'd0, skew_enable};
-        end else if (skew_threshold_hit) begin
-            register_value = {16'd0, skew_threshold};
-        end else if (offset_hit) begin
-            register_value = {20'd0, offset[12*lane +: 12]};
-        end else if (gain_hit) begin
-            register_value = {20'd0, gain[12*lane +: 12]};
-        end else if (trim_hit) begin
-            register_value = {26'd0, trim[6*lane +: 6]};
-        end else if (max_count_hit) begin
-            register_value = max_count[32*lane +: 32];
-        end else if (max_bin_hit) begin
-            register_value = {24'd0, max_bin[8*lane +: 8]};
-        end else if (result_hit && address[0]) begin
-            register_value = {{20{result_high[11]}}, result_high};
-        end else if (snapshot_hit && address[0]) begin
-            register_value = snapshot_high;
+    // The hits are one-hot, since they are decoded from one address, so the read is an
+    // AND-OR of the registered hits and the registered lane select, with no priority
+    // chain and no address compare after the clock edge.
+    function [31:0] lane_word;
+        input [255:0] words;
+        input [7:0]   select;
+        integer l;
+        begin
+            lane_word = 32'd0;
+            for (l = 0; l < 8; l = l + 1) begin
+                lane_word = lane_word | ({32{select[l]}} & words[32*l +: 32]);
+            end
         end
-    end
+    endfunction
+
+    wire [255:0] offset_words;
+    wire [255:0] gain_words;
+    wire [255:0] trim_words;
+    wire [255:0] max_bin_words;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_lane_read
+            assign offset_words[32*k +: 32] = {20'd0, offset[12*k +: 12]};
+            assign gain_words[32*k +: 32] = {20'd0, gain[12*k +: 12]};
+            assign trim_words[32*k +: 32] = {26'd0, trim[6*k +: 6]};
+            assign max_bin_words[32*k +: 32] = {24'd0, max_bin[8*k +: 8]};
+        end
+    endgenerate
+
+    wire [31:0] register_value =
+          ({32{id_hit}} & BLOCK_ID)
+        | ({32{control_hit}} & {31'd0, continuous})
+        | ({32{status_hit}} & {25'd0, snapshot_done1, snapshot_done0, snapshot_buffer, snapshot_recording,
+                                window_active, histogram_busy, results_ready})
+        | ({32{window_length_hit}} & window_length)
+        | ({32{window_count_hit}} & window_count)
+        | ({32{overrun_count_hit}} & overrun_count)
+        | ({32{snapshot_gaps0_hit}} & {16'd0, snapshot_gaps0})
+        | ({32{snapshot_gaps1_hit}} & {16'd0, snapshot_gaps1})
+        | ({32{lms_control_hit}} & {8'd0, gain_shift, offset_shift, freeze, freeze_reference, 6'd0, gain_enable,
+                                    offset_enable})
+        | ({32{skew_control_hit}} & {24'd0, log2_period, 3'd0, skew_enable})
+        | ({32{skew_threshold_hit}} & {16'd0, skew_threshold})
+        | ({32{offset_hit}} & lane_word(offset_words, lane_hit))
+        | ({32{gain_hit}} & lane_word(gain_words, lane_hit))
+        | ({32{trim_hit}} & lane_word(trim_words, lane_hit))
+        | ({32{max_count_hit}} & lane_word(max_count, lane_hit))
+        | ({32{max_bin_hit}} & lane_word(max_bin_words, lane_hit))
+        | ({32{result_hit & address[0]}} & {{20{result_high[11]}}, result_high})
+        | ({32{snapshot_hit & address[0]}} & snapshot_high);
 
     // Response
     wire waits_for_unit = result_low_read || bin_read_request || snapshot_low_read;

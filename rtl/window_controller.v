@@ -189,7 +189,18 @@ module window_controller (
         end
     end
 
-    wire [31:0] final_index = (window_length == 32'd0) ? 32'd0 : window_length - 32'd1;
+    // The flags are those of counted_next, each taken for the three cases of
+    // counted_next from the registers alone, so that window_valid only selects among
+    // them and the increment stays off the compare: counted + 1 >= final_index is
+    // counted >= window_length - 2 unless counted + 1 wraps, and every compare holds
+    // when window_length is 0 or 1 (final_index 0).
+    wire short_window = (window_length[31:1] == 31'd0);
+    wire [31:0] length_less_one = window_length - 32'd1;
+    wire [31:0] length_less_two = window_length - 32'd2;
+    wire counted_full = &counted;
+    wire final_if_held = short_window | (counted >= length_less_one);
+    wire final_if_counted = short_window | (~counted_full & (counted >= length_less_two));
+    wire first_if_held = (counted == 32'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -200,8 +211,16 @@ module window_controller (
             if (state == CLEAR || count_now) begin
                 counted <= counted_next;
             end
-            first_window <= (counted_next == 32'd0);
-            final_window <= (counted_next >= final_index);
+            if (state == CLEAR) begin
+                first_window <= 1'b1;
+                final_window <= short_window;
+            end else if (count_now) begin
+                first_window <= counted_full;
+                final_window <= final_if_counted;
+            end else begin
+                first_window <= first_if_held;
+                final_window <= final_if_held;
+            end
         end
     end
 
