@@ -307,3 +307,41 @@ proc group_gates {} {
     }
     return $gates
 }
+
+# Parts of the compute clock that the balance brings to one arrival: each
+# regional tap's own registers, each inferred clock gate's registers, and
+# each tile's registers, counted at its clock pin's arrival plus the tile's
+# own insertion. Gates on the cfg_clk tree stay out, and so do the wide
+# gates at the root, whose taps are parts of their own. Each tile is a part
+# of its own behind its own gate, since the four tile trunks differ in
+# their turns and legs: closing-1 had u_tile2's registers 0.2 ns after the
+# other tiles' with the four balanced as one part. A part is a name, the
+# loads that its delay buffers drive, its sinks and an offset added to
+# their mean arrival.
+proc balance_parts {insertion} {
+    set block [ord::get_db_block]
+    set parts {}
+    foreach net [$block getNets] {
+        if {![string match clk_tap_* [$net getName]]} continue
+        set tap [[$net getFirstOutput] getInst]
+        set sinks [direct_registers $net]
+        if {[llength $sinks]} {
+            lappend parts [list [$tap getName] [list [$tap findITerm A]] $sinks 0.0]
+        }
+    }
+    set root_gates [root_gates]
+    foreach gate [$block getInsts] {
+        if {![string match *lgcp* [[$gate getMaster] getName]] || $gate in $root_gates} continue
+        set sinks [registers_below [[$gate findITerm GCLK] getNet]]
+        set on_clk [expr {[clock_arrival [timing_pin [$gate findITerm CLK]] slow] ne ""}]
+        set tapped [string match clk_fan_* [[[lindex [net_loads [[$gate findITerm GCLK] getNet]] 0] getInst] getName]]
+        if {[llength $sinks] && $on_clk && !$tapped} {
+            lappend parts [list [$gate getName] [list [$gate findITerm CLK]] $sinks 0.0]
+        }
+    }
+    foreach gate [tile_gates] index {0 1 2 3} {
+        set tile [$block findInst u_tile$index]
+        lappend parts [list tile$index [list [$gate findITerm CLK]] [list [$tile findITerm clk]] $insertion]
+    }
+    return $parts
+}

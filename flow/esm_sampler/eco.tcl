@@ -55,30 +55,10 @@ puts "Clock fanout: $splits split buffers"
 # Clock balance on routed wires
 # Chains to the south cross the tile row and the trees below the taps differ
 # in size, so the taps meet at the first route's arrivals again. Each part
-# that comes early gets delay buffers ahead of its tap, gate or tile gates,
+# that comes early gets delay buffers ahead of its tap, gate or tile gate,
 # as at the tree stage.
 set insertion [tile_insertion [tile_liberty slow]]
-set parts {}
-foreach net [$block getNets] {
-    if {![string match clk_tap_* [$net getName]]} continue
-    set tap [[$net getFirstOutput] getInst]
-    set sinks [direct_registers $net]
-    if {[llength $sinks]} {
-        lappend parts [list [$tap getName] [list [$tap findITerm A]] $sinks 0.0]
-    }
-}
-set root_gates [root_gates]
-foreach gate [$block getInsts] {
-    if {![string match *lgcp* [[$gate getMaster] getName]] || $gate in $root_gates} continue
-    set sinks [registers_below [[$gate findITerm GCLK] getNet]]
-    set on_clk [expr {[clock_arrival [timing_pin [$gate findITerm CLK]] slow] ne ""}]
-    set tapped [string match clk_fan_* [[[lindex [net_loads [[$gate findITerm GCLK] getNet]] 0] getInst] getName]]
-    if {[llength $sinks] && $on_clk && !$tapped} {
-        lappend parts [list [$gate getName] [list [$gate findITerm CLK]] $sinks 0.0]
-    }
-}
-set tiles [lmap name {u_tile0 u_tile1 u_tile2 u_tile3} {$block findInst $name}]
-lappend parts [list tiles [lmap gate [tile_gates] {$gate findITerm CLK}] [lmap tile $tiles {$tile findITerm clk}] $insertion]
+set parts [balance_parts $insertion]
 
 set arrivals {}
 foreach part $parts {
