@@ -103,9 +103,9 @@ export READ_REGISTER_BAND = 20
 # allows a fanout of 8 on every net, clock nets included, so leaf clusters
 # hold at most 8 sinks.
 export CLOCK_REGIONS = \
-    0 633 517 1267  517 633 1017 1267  0 0 517 633  517 0 1017 633 \
-    1017 633 1694 1267  1694 633 2371 1267  2371 633 3048 1267  3048 633 3830 1267 \
-    1017 0 1694 633  1694 0 2371 633  2371 0 3048 633  3048 0 3830 633
+    0 633 517 1267  517 633 963.36 1267  0 0 517 633  517 0 963.36 633 \
+    963.36 633 1653.6 1267  1653.6 633 2343.84 1267  2343.84 633 3034.08 1267  3034.08 633 3830 1267 \
+    963.36 0 1653.6 633  1653.6 0 2343.84 633  2343.84 0 3034.08 633  3034.08 0 3830 633
 export ROOT_GATES = u_clock_control.u_*_gate.u_cell
 export WIDE_GATE_SPAN = 1200
 export TILE_GATE = u_clock_control.u_tile*_gate.u_cell
