@@ -133,6 +133,28 @@ foreach inst $wide_gates {
 }
 puts "[llength $wide_gates] wide inferred clock gates moved to the root"
 
+# Inferred gates beside their registers
+# The tree builder moves each inferred gate whose net it builds to the
+# centre of the gate's registers. In closing-1 it moved 30 of them by 50 to
+# 1,016 um after their taps had been placed at the gates' old places, and
+# the gap counters' gate hung on a tap 1,040 um away with no buffer between
+# (0.42 ns into its first delay buffer, the latest part of the ECO balance).
+# Each such gate moves to its registers' centre here, before the gates are
+# sorted into regions and their taps placed.
+set inferred_moves 0
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]] || $inst in $root_gates || $inst in $wide_gates} continue
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    set xs [lmap register $registers {micron [lindex [[$register getInst] getLocation] 0]}]
+    set ys [lmap register $registers {micron [lindex [[$register getInst] getLocation] 1]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [dbu $x] [dbu $y]
+    incr inferred_moves
+}
+puts "$inferred_moves inferred clock gates moved to their registers' centre"
+
 # Root fanout
 # The root drives the four tile gates, a buffer for the group gates and a
 # buffer for the registers on the free clock, so that each part can be
