@@ -89,3 +89,15 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $configuration_reset_sync
 set resets [get_ports {rst_n cfg_rst_n}]
 set_max_delay $crossing_bound -from $resets
 set_false_path -hold -from $resets
+
+# Result read, a multicycle of two
+# The register bank sets the tile result select as an access starts and
+# takes the selected result into the response two edges later; no access
+# starts while one is under way, so the select holds over both cycles. The
+# assertion result_select_holds in the register bank checks this in every
+# bench run. The path runs out to the farthest tile's readout multiplexer
+# and back.
+set result_select [get_cells {u_register_bank.result_select[*]_reg u_register_bank.result_tile[*]_reg u_register_bank.result_present_reg}]
+set result_capture [get_cells {u_register_port.held_response[*]_reg u_register_bank.result_high[*]_reg}]
+set_multicycle_path 2 -setup -from $result_select -to $result_capture
+set_multicycle_path 1 -hold -from $result_select -to $result_capture

@@ -227,9 +227,13 @@ module register_bank (
         end
     endgenerate
 
-    // Result read: select the lag, then take the tile's result a cycle later
-    wire [6:0] lag = address[7:1];
-    wire       lag_present = lag < 7'd16;
+    // Result read: the lag is selected as the access starts, from the held request
+    // address, and the tile's result is taken two edges later as the response of a
+    // RESULT_LO read. No access starts while one is under way, so the select holds over
+    // both cycles: the SDC gives the paths from the select to the response a multicycle
+    // of two (the select's round trip through the farthest tile), and the assertion
+    // below holds every bench run to it.
+    wire [6:0] request_lag = request_address[7:1];
     wire       result_low_read = read_access && result_hit && !address[0];
 
     reg        result_pending;
@@ -245,13 +249,20 @@ module register_bank (
             result_select <= 3'd0;
         end else begin
             result_pending <= result_low_read;
-            if (result_low_read) begin
-                result_present <= lag_present;
-                result_tile <= lag[3:2];
-                result_select <= {1'b0, lag[1:0]};
+            if (request_start) begin
+                result_present <= request_lag < 7'd16;
+                result_tile <= request_lag[3:2];
+                result_select <= {1'b0, request_lag[1:0]};
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Multicycle of two from the result select to the response: the select has not
+    // changed at the edge before any edge that takes a result.
+    result_select_holds: assert property (@(posedge clk) disable iff (!rst_n)
+        result_pending |-> $stable({result_present, result_tile, result_select}));
+`endif
 
     wire [43:0] selected_result = tile_results[44*result_tile +: 44];
     wire [43:0] result_value = result_present ? selected_result : 44'd0;
