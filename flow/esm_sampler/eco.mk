@@ -1,7 +1,9 @@
 # Sampler top, ECO on the routed database
 
 export ECO_SETUP_PASSES = 10
-export ECO_HOLD_MARGIN = 0.05
+# Hold margin of the routed repair rounds. closing-1 left +0.011 ns at sign-off
+# and -0.020 ns in flat timing (a scan hop between two top registers) at 0.05.
+export ECO_HOLD_MARGIN = 0.08
 export SPLIT_BUFFER = sg13g2_buf_8
 export PORT_OUTPUT_BUFFER = sg13g2_buf_4
 
