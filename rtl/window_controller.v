@@ -191,15 +191,17 @@ module window_controller (
 
     // The flags are those of counted_next, each taken for the three cases of
     // counted_next from the registers alone, so that window_valid only selects among
-    // them and the increment stays off the compare: counted + 1 >= final_index is
-    // counted >= window_length - 2 unless counted + 1 wraps, and every compare holds
-    // when window_length is 0 or 1 (final_index 0).
+    // them. The compares add to the count, not subtract from the length, so that no
+    // carry chain runs from WINDOW_LENGTH: counted >= window_length - 1 is
+    // counted + 1 >= window_length, and counted + 1 >= final_index is
+    // counted + 2 >= window_length unless counted + 1 wraps. Every compare holds when
+    // window_length is 0 or 1 (final_index 0).
     wire short_window = (window_length[31:1] == 31'd0);
-    wire [31:0] length_less_one = window_length - 32'd1;
-    wire [31:0] length_less_two = window_length - 32'd2;
+    wire [32:0] counted_plus_one = {1'b0, counted} + 33'd1;
+    wire [32:0] counted_plus_two = {1'b0, counted} + 33'd2;
     wire counted_full = &counted;
-    wire final_if_held = short_window | (counted >= length_less_one);
-    wire final_if_counted = short_window | (~counted_full & (counted >= length_less_two));
+    wire final_if_held = short_window | (counted_plus_one >= {1'b0, window_length});
+    wire final_if_counted = short_window | (~counted_full & (counted_plus_two >= {1'b0, window_length}));
     wire first_if_held = (counted == 32'd0);
 
     always @(posedge clk or negedge rst_n) begin
