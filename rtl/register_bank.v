@@ -259,9 +259,18 @@ module register_bank (
 
 `ifndef SYNTHESIS
     // Multicycle of two from the result select to the response: the select has not
-    // changed at the edge before any edge that takes a result.
-    result_select_holds: assert property (@(posedge clk) disable iff (!rst_n)
-        result_pending |-> $stable({result_present, result_tile, result_select}));
+    // changed at the edge before any edge that takes a result, once reset has acted.
+    reg select_reset_seen = 1'b0;
+
+    always @(negedge rst_n) begin
+        select_reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && select_reset_seen && result_pending) begin
+            result_select_holds: assert ($stable({result_present, result_tile, result_select}));
+        end
+    end
 `endif
 
     wire [43:0] selected_result = tile_results[44*result_tile +: 44];

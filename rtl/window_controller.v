@@ -177,42 +177,57 @@ module window_controller (
     // Valid windows counted in this window. Whether the next counted window is the first or
     // the last is registered a cycle ahead to keep the 32-bit compare off the paths to tile 0,
     // so a new WINDOW_LENGTH takes effect one cycle after its write.
-    reg [31:0] counted_next;
+    //
+    // The flags are those of the next count, each taken for its three cases (clear,
+    // count, hold) from registers alone, so that window_valid only selects among them.
+    // The compares take WINDOW_LENGTH as it is and the count plus one and plus two from
+    // registers of their own, so that no carry chain runs ahead of a compare. The last
+    // window is the one whose count reaches window_length - 1: counted >= length - 1 is
+    // counted + 1 >= length, and counted + 1 >= length - 1 is counted + 2 >= length
+    // unless counted + 1 wraps. A length of 0 or 1 ends every window.
+    reg [32:0] counted_plus_one;
+    reg [32:0] counted_plus_two;
 
-    always @(*) begin
-        if (state == CLEAR) begin
-            counted_next = 32'd0;
-        end else if (count_now) begin
-            counted_next = counted + 32'd1;
-        end else begin
-            counted_next = counted;
-        end
-    end
-
-    // The flags are those of counted_next, each taken for the three cases of
-    // counted_next from the registers alone, so that window_valid only selects among
-    // them. The compares add to the count, not subtract from the length, so that no
-    // carry chain runs from WINDOW_LENGTH: counted >= window_length - 1 is
-    // counted + 1 >= window_length, and counted + 1 >= final_index is
-    // counted + 2 >= window_length unless counted + 1 wraps. Every compare holds when
-    // window_length is 0 or 1 (final_index 0).
     wire short_window = (window_length[31:1] == 31'd0);
-    wire [32:0] counted_plus_one = {1'b0, counted} + 33'd1;
-    wire [32:0] counted_plus_two = {1'b0, counted} + 33'd2;
     wire counted_full = &counted;
     wire final_if_held = short_window | (counted_plus_one >= {1'b0, window_length});
     wire final_if_counted = short_window | (~counted_full & (counted_plus_two >= {1'b0, window_length}));
     wire first_if_held = (counted == 32'd0);
 
+`ifndef SYNTHESIS
+    // The count's copies hold the count plus one and plus two, once reset has acted
+    reg copies_reset_seen = 1'b0;
+
+    always @(negedge rst_n) begin
+        copies_reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && copies_reset_seen) begin
+            counted_copies_hold: assert (counted_plus_one == {1'b0, counted} + 33'd1
+                                         && counted_plus_two == {1'b0, counted} + 33'd2);
+        end
+    end
+`endif
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             counted <= 32'd0;
+            counted_plus_one <= 33'd1;
+            counted_plus_two <= 33'd2;
             first_window <= 1'b1;
             final_window <= 1'b0;
         end else begin
-            if (state == CLEAR || count_now) begin
-                counted <= counted_next;
+            if (state == CLEAR) begin
+                counted <= 32'd0;
+                counted_plus_one <= 33'd1;
+                counted_plus_two <= 33'd2;
+            end else if (count_now) begin
+                counted <= counted + 32'd1;
+                counted_plus_one <= counted_full ? 33'd1 : counted_plus_one + 33'd1;
+                counted_plus_two <= counted_full ? 33'd2 : counted_plus_two + 33'd1;
             end
+
             if (state == CLEAR) begin
                 first_window <= 1'b1;
                 final_window <= short_window;
