@@ -711,7 +711,9 @@ should hold.
        and of a write
    * - overrun
      - short continuous windows with slow reads, the overrun count, and that
-       each set of results read belongs to one window
+       each set of results read belongs to one window, then windows of length
+       1 and 0, one-shot and continuous, and a length written below the count
+       already reached
    * - snapshot
      - ping-pong captures, reads of the other buffer during a capture, a read of
        the recording buffer, gap counts

@@ -385,12 +385,19 @@ package esm_model_pkg;
     // The cycle, or the total of valid windows, at which this controller next needs a look
     function void schedule();
       logic [31:0] limit;
+      longint counted;
       wake_cycle = -1;
       wake_count = -1;
       limit = shared.window_length == 0 ? 32'd1 : shared.window_length;
       if (dead) return;
       if (state == WINDOW_CLEAR || state == WINDOW_SCAN) wake_cycle = phase_end;
-      if (state == WINDOW_COUNT) wake_count = count_base + longint'(limit);
+      if (state == WINDOW_COUNT) begin
+        wake_count = count_base + longint'(limit);
+
+        // A length below the count already reached ends the window at the next valid window
+        counted = stream.valid_through(stream.last_cycle() - 1);
+        if (wake_count <= counted) wake_count = counted + 1;
+      end
     endfunction
 
     function void change(int next_state, longint from_cycle);

@@ -891,7 +891,35 @@ module esm_tb;
     end
   endtask
 
-  // Short continuous windows read slowly
+  // Four windows back to back after a quiet stream, the first of which must end
+  // the window. Bins are read for every presented sample, so a window that ends
+  // one window late shows a second count.
+  task automatic present_ending_windows();
+    logic [63:0] presented[4];
+    foreach (presented[index]) begin
+      presented[index] = random_window();
+      present(presented[index], 1);
+    end
+    wait_stream();
+    cycles(60);
+    wait_ready();
+    read_results(0);
+    foreach (presented[index])
+      for (int lane = 0; lane < LANES; lane++) read(ADDRESS_BIN + 256 * lane + (presented[index][8*lane +: 8] ^ 8'h80));
+    write_register(ADDRESS_STATUS, 1);
+  endtask
+
+  // The wait outlasts a scan and a clear, so the abort meets a count that is waiting
+  task automatic stop_continuous();
+    generator_cycles = 0;
+    wait_stream();
+    cycles(600);
+    write_register(ADDRESS_COMMAND, 2);
+    write_register(ADDRESS_STATUS, 1);
+    wait_controller_idle();
+  endtask
+
+  // Short continuous windows read slowly, then windows of length 1 and 0
 
   task automatic run_overrun();
     power_up();
@@ -912,6 +940,41 @@ module esm_tb;
     end
     generator_cycles = 0;
     wait_stream();
+    read(ADDRESS_OVERRUN_COUNT);
+    read(ADDRESS_WINDOW_COUNT);
+    stop_continuous();
+
+    // One-shot, with 0 acting as 1
+    start_window(1, 0);
+    present_ending_windows();
+    start_window(0, 0);
+    present_ending_windows();
+    read(ADDRESS_WINDOW_LENGTH);
+
+    // A length written below the count already reached ends the window at the next valid window
+    start_window(100, 0);
+    repeat (5) present(random_window(), 1);
+    wait_stream();
+    write_register(ADDRESS_WINDOW_LENGTH, 0);
+    read(ADDRESS_STATUS);
+    present_ending_windows();
+
+    // Continuous, read as they come
+    start_window(1, 1);
+    generator_cycles = 1000000;
+    repeat (3) begin
+      wait_ready();
+      read_results(0);
+      write_register(ADDRESS_STATUS, 1);
+    end
+    stop_continuous();
+
+    // Continuous with results_ready left set, so every window after the first is an overrun
+    start_window(0, 1);
+    generator_cycles = 1500;
+    wait_stream();
+    read_results(0);
+    stop_continuous();
     read(ADDRESS_OVERRUN_COUNT);
     read(ADDRESS_WINDOW_COUNT);
   endtask
