@@ -260,15 +260,17 @@ module register_bank (
 `ifndef SYNTHESIS
     // Multicycle of two from the result select to the response: the select has not
     // changed at the edge before any edge that takes a result, once reset has acted.
-    reg select_reset_seen = 1'b0;
+    reg       select_reset_seen = 1'b0;
+    reg [5:0] select_before;
 
     always @(negedge rst_n) begin
         select_reset_seen <= 1'b1;
     end
 
     always @(posedge clk) begin
+        select_before <= {result_present, result_tile, result_select};
         if (rst_n && select_reset_seen && result_pending) begin
-            result_select_holds: assert ($stable({result_present, result_tile, result_select}));
+            result_select_holds: assert ({result_present, result_tile, result_select} == select_before);
         end
     end
 `endif
