@@ -101,3 +101,15 @@ set result_select [get_cells {u_register_bank.result_select[*]_reg u_register_ba
 set result_capture [get_cells {u_register_port.held_response[*]_reg u_register_bank.result_high[*]_reg}]
 set_multicycle_path 2 -setup -from $result_select -to $result_capture
 set_multicycle_path 1 -hold -from $result_select -to $result_capture
+
+# Register read, a multicycle of two
+# The register bank takes its read hits, lane select and word select as an
+# access starts and answers a register read two edges later, and the
+# register port loads no response on a write. No access starts while one
+# is under way, so the hits hold over both cycles. The assertion
+# register_hits_hold in the register bank checks this in every bench run.
+# The read gathers counts, settings and loop values from across the die.
+set register_hits [get_cells {u_register_bank.*_hit_reg u_register_bank.lane_hit[*]_reg u_register_port.access_address[0]_reg}]
+set register_response [get_cells {u_register_port.held_response[*]_reg}]
+set_multicycle_path 2 -setup -from $register_hits -to $register_response
+set_multicycle_path 1 -hold -from $register_hits -to $register_response

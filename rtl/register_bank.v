@@ -1,7 +1,7 @@
 // Register bank. Accesses arrive from the register port as a one-cycle strobe with a held
-// address, and each is answered by one response cycle. Most registers answer in the cycle
-// of the strobe. A result read selects the lag in the tiles and answers one cycle later,
-// and bin and snapshot reads answer when their unit returns the data.
+// address, and each is answered by one response cycle. A write answers in the cycle of the
+// strobe. A register or result read answers one cycle later, and bin and snapshot reads
+// answer when their unit returns the data.
 module register_bank (
     input  wire         clk,
     input  wire         rst_n,
@@ -359,10 +359,44 @@ module register_bank (
         | ({32{snapshot_hit & address[0]}} & snapshot_high);
 
     // Response
+    // A register read answers two edges after its hits were taken, a cycle after the
+    // strobe, and the register port loads no response on a write. No access starts while
+    // one is under way, so the hits hold over both cycles: the SDC gives the paths from
+    // the hits to the response a multicycle of two (the read gathers from across the die),
+    // and the assertion register_hits_hold below holds every bench run to it.
     wire waits_for_unit = result_low_read || bin_read_request || snapshot_low_read;
-    wire immediate_response = access_valid && !waits_for_unit;
+    wire register_read = read_access && !waits_for_unit;
 
-    assign response_valid = immediate_response || result_pending || bin_read_done || snapshot_read_done;
+    reg register_pending;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            register_pending <= 1'b0;
+        end else begin
+            register_pending <= register_read;
+        end
+    end
+
+    assign response_valid = write_access || register_pending || result_pending || bin_read_done || snapshot_read_done;
+
+`ifndef SYNTHESIS
+    // Multicycle of two from the hits to a register read's response
+    wire [26:0] read_select = {id_hit, control_hit, status_hit, window_length_hit, window_count_hit,
+                               overrun_count_hit, snapshot_gaps0_hit, snapshot_gaps1_hit, lms_control_hit,
+                               skew_control_hit, skew_threshold_hit, offset_hit, gain_hit, trim_hit,
+                               max_count_hit, max_bin_hit, result_hit, snapshot_hit, lane_hit, address[0]};
+    reg  [26:0] read_select_before;
+
+    wire register_value_taken = access_busy && response_valid && !access_write && !result_pending
+                                && !bin_read_done && !snapshot_read_done;
+
+    always @(posedge clk) begin
+        read_select_before <= read_select;
+        if (rst_n && select_reset_seen && register_value_taken) begin
+            register_hits_hold: assert (read_select == read_select_before);
+        end
+    end
+`endif
 
     always @(*) begin
         response_data = 32'd0;

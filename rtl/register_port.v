@@ -155,9 +155,9 @@ module register_port (
         end
     end
 
-    // Response held for the configuration side
+    // Response held for the configuration side, from reads only
     always @(posedge clk) begin
-        if (finish_access) begin
+        if (finish_access && !access_write) begin
             held_response <= response_data;
         end
     end

@@ -135,7 +135,7 @@ puts "[llength $wide_gates] wide inferred clock gates moved to the root"
 
 # Inferred gates beside their registers
 # The tree builder moves each inferred gate whose net it builds to the
-# centre of the gate's registers. In closing-1 it moved 30 of them by 50 to
+# centre of the gate's registers. In closing-1 it moved 32 of them by 50 to
 # 1,016 um after their taps had been placed at the gates' old places, and
 # the gap counters' gate hung on a tap 1,040 um away with no buffer between
 # (0.42 ns into its first delay buffer, the latest part of the ECO balance).
