@@ -105,7 +105,7 @@ set_multicycle_path 1 -hold -from $result_select -to $result_capture
 # Register read, a multicycle of two
 # The register bank takes its read hits, lane select and word select as an
 # access starts and answers a register read two edges later, and the
-# register port loads no response on a write. No access starts while one
+# register port loads zero as a write's response. No access starts while one
 # is under way, so the hits hold over both cycles. The assertion
 # register_hits_hold in the register bank checks this in every bench run.
 # The read gathers counts, settings and loop values from across the die.

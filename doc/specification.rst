@@ -223,9 +223,16 @@ synchronous clear of its handshake flip-flops (see Resets below).
 The register bank sits in the compute domain behind its own gate, which is open
 while an access is pending. SRAM-backed reads (bins, snapshot entries) use a
 request and a done strobe, since they take a few cycles or, when busy, none.
-The bank drives ``res_sel`` of all four tiles from a register and captures the
-selected tile's ``res_data`` a full cycle later. ``res_data`` is a multiplexer
-of the result registers, so a read needs no tile clock.
+The bank drives ``res_sel`` of all four tiles from a register that is set as
+the access starts, and the response takes the selected tile's ``res_data`` two
+edges later. ``res_data`` is a multiplexer of the result registers, so a read
+needs no tile clock. A register read works the same way. The bank decodes the
+address into registered one-hot hits as the access starts and answers one cycle
+after the strobe, so the read multiplexer, which gathers counts, settings and
+loop values from across the die, has two cycles. Both are timed as multicycle
+paths of two, and an assertion in the register bank checks in every bench run
+that the select and the hits hold over both cycles. A write answers in the
+strobe's cycle and leaves zero in the response word.
 
 Correlator tile
 ~~~~~~~~~~~~~~~

@@ -263,8 +263,10 @@ module register_bank (
     reg       select_reset_seen = 1'b0;
     reg [5:0] select_before;
 
-    always @(negedge rst_n) begin
-        select_reset_seen <= 1'b1;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            select_reset_seen <= 1'b1;
+        end
     end
 
     always @(posedge clk) begin
@@ -360,7 +362,7 @@ module register_bank (
 
     // Response
     // A register read answers two edges after its hits were taken, a cycle after the
-    // strobe, and the register port loads no response on a write. No access starts while
+    // strobe, and the register port loads zero as a write's response. No access starts while
     // one is under way, so the hits hold over both cycles: the SDC gives the paths from
     // the hits to the response a multicycle of two (the read gathers from across the die),
     // and the assertion register_hits_hold below holds every bench run to it.

@@ -155,10 +155,12 @@ module register_port (
         end
     end
 
-    // Response held for the configuration side, from reads only
+    // Response held for the configuration side
+    // A write loads zero rather than the bank's response, whose read paths are
+    // timed as a multicycle of two and have not settled in a write's cycle.
     always @(posedge clk) begin
-        if (finish_access && !access_write) begin
-            held_response <= response_data;
+        if (finish_access) begin
+            held_response <= access_write ? 32'd0 : response_data;
         end
     end
 

@@ -198,8 +198,10 @@ module window_controller (
     // The count's copies hold the count plus one and plus two, once reset has acted
     reg copies_reset_seen = 1'b0;
 
-    always @(negedge rst_n) begin
-        copies_reset_seen <= 1'b1;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            copies_reset_seen <= 1'b1;
+        end
     end
 
     always @(posedge clk) begin

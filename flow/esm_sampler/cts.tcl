@@ -140,8 +140,20 @@ puts "[llength $wide_gates] wide inferred clock gates moved to the root"
 # the gap counters' gate hung on a tap 1,040 um away with no buffer between
 # (0.42 ns into its first delay buffer, the latest part of the ECO balance).
 # Each such gate moves to its registers' centre here, before the gates are
-# sorted into regions and their taps placed.
+# sorted into regions and their taps placed. A centre on a macro, such as
+# that of a gate whose registers sit in both strips, moves off it to the
+# macro's edge on the side that holds more of the registers, since the
+# legaliser would otherwise move it far from its tap.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+    }
+}
+
 set inferred_moves 0
+set macro_moves {}
 foreach inst [$block getInsts] {
     if {![string match *lgcp* [[$inst getMaster] getName]] || $inst in $root_gates || $inst in $wide_gates} continue
     set registers [registers_below [[$inst findITerm GCLK] getNet]]
@@ -150,10 +162,25 @@ foreach inst [$block getInsts] {
     set ys [lmap register $registers {micron [lindex [[$register getInst] getLocation] 1]}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set above 0
+        foreach value $ys {
+            if {$value > ($y0 + $y1) / 2} {
+                incr above
+            }
+        }
+        set centre_y $y
+        set y [expr {2 * $above >= [llength $ys] ? $y1 + 2 : $y0 - 2 - [micron [[$inst getMaster] getHeight]]}]
+        lappend macro_moves [format "%s %.0f um" [$inst getName] [expr {abs($y - $centre_y)}]]
+        break
+    }
     $inst setLocation [dbu $x] [dbu $y]
     incr inferred_moves
 }
 puts "$inferred_moves inferred clock gates moved to their registers' centre"
+puts "[llength $macro_moves] of them moved off a macro: [join $macro_moves {, }]"
 
 # Root fanout
 # The root drives the four tile gates, a buffer for the group gates and a
@@ -182,13 +209,6 @@ set free_net [insert_chain $root_net $free_loads 1 $::env(TRUNK_BUFFER) [list $c
 # with the same number of buffers, so that the taps see nearly one arrival
 # at every corner. A buffer that would land on a macro moves along its path
 # to the macro's edge.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
-    }
-}
 
 proc off_macros {point direction} {
     lassign $point x y

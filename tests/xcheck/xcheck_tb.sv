@@ -177,6 +177,8 @@ module xcheck_tb;
     rst_n = 1'b1;
     checking = 1'b1;
 
+    // A write first, so that cfg_rdata is checked after a write with no read before it
+    access(1'b1, 16'h0033, 32'd17);
     access(1'b0, 16'h0000, 32'd0);
     access(1'b0, 16'h0003, 32'd0);
     access(1'b1, 16'h0033, 32'd17);
