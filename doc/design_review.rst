@@ -333,3 +333,75 @@ that is not made yet is given as the change the plan needs.
        notes (*Mutants that no bench can catch*) argue each survivor
        unobservable at the ports.
      - mutant check, bench-mutants-2
+
+Fourth review: reads, window flags and clock balance
+----------------------------------------------------
+
+This review covers the changes after closing-1 that top-closure-2 records: the
+register and result reads as multicycles of two with their assertions, the
+window flags from registered copies of the count, each tile as its own balance
+part, the inferred clock gates moved before their taps are placed, and the
+clock regions split at the placed tiles' edges. It was made by working the
+changed plan through its RTL, constraints and scripts against the
+specification, with small Verilator, Icarus and Yosys runs of the register port
+and register bank. No placed database was at hand, so case 24 rests on the
+floorplan and the SRAM view. The exceptions themselves were traced path by
+path in a Yosys netlist of the top and found sound for writes, bin and
+snapshot reads, a request while busy and either reset during an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 21
+     - The assertions behind the two exceptions (``result_select_holds``,
+       ``register_hits_hold``) and the copies' assertion
+       (``counted_copies_hold``) were armed by a falling ``rst_n``. A run from
+       a zero start never sees one, so 9 of the 12 bench runs checked nothing,
+       and a register read answered in the strobe's cycle failed only the
+       three reset runs.
+     - medium
+     - Each assertion is armed at a clock edge seen in reset. That variant
+       now fails all 12 runs.
+     - bench, every run
+   * - 22
+     - Once a write no longer loaded the response, ``cfg_rdata`` was unknown
+       after a write that came before any read. The four-state run passed only
+       because it started with reads.
+     - low
+     - A write loads zero, which keeps the read's hits out of the path it
+       takes. The four-state run starts with a write and fails on the
+       version without the fix.
+     - xcheck
+   * - 23
+     - The specification still took the tile's result a full cycle after the
+       select, case 19 was open, and the register read had no row. The scan
+       text gave 1331 shift cycles where the table gave 1334.
+     - low
+     - The specification describes both reads as built, and case 19 and the
+       scan figures follow the closing run.
+     - this table, the interface's scan table
+   * - 24
+     - The tree stage moved each inferred gate to its registers' centre with
+       no check that the point is free. A gate with registers in both strips,
+       such as one over the snapshot SRAMs' address pins near u_tile3, would
+       land on a tile, and the legaliser would move it some 365 um from the
+       tap placed for it.
+     - low
+     - A centre on a macro moves to the macro's edge on the side that holds
+       more of the gate's registers, and the stage lists these moves. In
+       closing-3 it moved 46 gates to their registers' centre, none of them
+       off a macro.
+     - tree stage of the closing run
+   * - 25
+     - The clock regions are split at figures in the settings, which went
+       stale once before (case 9).
+     - low
+     - None. The outline is fixed since the RTL freeze, so the tiles' edges
+       no longer move with the netlist. A change of outline or tile channel
+       must update the split.
+     - tree stage of the closing run

@@ -317,3 +317,45 @@ utilization follows the specification's definition for each level.
      - 0
      - 275,555, 56.9%
      - :doc:`release-1.0`
+   * - top-grt-4
+     - ``esm_sampler``
+     - global route, commit 894d0a3, on closing-1's tile views
+     - -0.814
+     - -3.44
+     - -0.001
+     - 0
+     -
+     -
+     - :doc:`top-closure-2`
+   * - top-grt-5
+     - ``esm_sampler``
+     - global route, commit 350b38a, on closing-1's tile views
+     - -0.963
+     - -12.86
+     - -0.103
+     - 0
+     -
+     -
+     - :doc:`top-closure-2`
+   * - top-grt-6
+     - ``esm_sampler``
+     - global route, commit ef5d3f0 (closing-2's own)
+     - -0.339
+     - -2.39
+     - +0.099
+     - 0
+     -
+     -
+     - :doc:`top-closure-2`
+   * - closing-2
+     - both
+     - ``make signoff`` from a clean clone, commit ef5d3f0: the tile's
+       sign-off gave SIGNOFF PASS; the top was in its ECO rounds when the
+       machine was shut down, and no top sign-off, own check or hand-off ran
+     - -1.119 (top, first extraction)
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`top-closure-2`

@@ -1,0 +1,163 @@
+top-closure-2: register reads, window flags, result reads and the clock balance
+==============================================================================
+
+After closing-1 and the ECO rounds run again on its route
+(top-eco-route-3), the top missed setup in two classes and flat timing in
+two more, and the clock still arrived at u_tile2's registers 0.2 ns after
+the other tiles'. This record takes each class, its cause and the fix, the
+runs to global route that judged the fixes, and the closing run that
+followed (closing-2).
+
+Worst classes before
+--------------------
+
+Sign-off's slack check on the ECO rounds of top-eco-route-3 (slow corner)::
+
+    -0.478  u_register_port.access_address[1]_reg -> u_register_port.held_response[10]_reg
+    -0.476  u_front_end.window_valid_reg -> u_histograms.u_controller.final_window_reg
+    -0.302  u_register_port.access_address[1]_reg -> u_register_port.held_response[25]_reg
+    -0.239  u_front_end.window_valid_reg -> u_histograms.u_controller.first_window_reg
+
+The flat-timing check of closing-1::
+
+    setup top -> u_tile3 result select     -0.355 ns  u_register_bank.result_select[1]_reg/Q to u_register_port.held_response[4]_reg/D
+    hold worst (fast)                      -0.020 ns  u_skew.period_count[13]_reg/Q to u_front_end.g_lane[5].u_lane.product_high[1]_reg/SCD
+    skew over the compute domain            0.748 ns  earliest u_snapshot.gap_count1[10]_reg, latest u_tile2 registers
+
+Fixes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - fix
+     - commit
+   * - register read
+     - a priority chain of about 20 compares on ``access_address``, each
+       decoded after the edge, with the lane select fanned out to 256 bits
+       of maximum counts
+     - the remaining compares and a one-hot lane select are registered at
+       ``request_start`` like the other hits, and the read is an AND-OR of
+       the one-hot hits
+     - 9f00153
+   * - window flags
+     - ``window_valid`` ran through the 32-bit increment of the count into
+       the compare with the length; after the first fix the decrement of
+       ``WINDOW_LENGTH`` and then the increment of the count took its place
+       (below)
+     - the flags are taken for each case of the next count from registers
+       alone; registered copies of the count plus one and plus two are
+       compared with ``WINDOW_LENGTH`` as it is
+     - 9f00153, 350b38a, 61b06b1
+   * - result read (flat)
+     - the select ran out to u_tile3's readout multiplexer and back into the
+       response within one cycle
+     - the select is set as the access starts, two edges before the result
+       is taken; the interface SDC gives these paths a multicycle of two,
+       and the assertion ``result_select_holds`` checks it in every bench
+       run
+     - 39e6c25
+   * - tile clock arrival
+     - the four tile gates were balanced as one part, while their trunks
+       differ in turns and legs (u_tile2's last leg 0.395 ns against about
+       0.25 ns)
+     - each tile is a part of its own, with its own delay chain ahead of
+       its gate, at the tree stage and in the ECO
+     - 5d60c1a
+   * - latest balance part
+     - the tree builder moved 32 inferred clock gates, by 50 to 1,016 um, to their registers'
+       centre after their taps had been placed; the gap counters' gate hung
+       1,040 um from its tap with no buffer, and every part was padded to
+       it in the ECO (target 3.227 ns)
+     - the tree stage moves those gates itself before it sorts them into
+       regions
+     - 894d0a3
+   * - clock regions
+     - regions split the strips at the tile edges of an older outline
+     - split at the placed tiles' west edges
+     - 6b7f7c7
+   * - register read at the route
+     - closing-2's first extraction read -1.119 ns from ``lane_hit[3]`` to
+       ``held_response``, a read multiplexer wired across the die (a 1x
+       buffer on 0.19 pF, its launch clock 0.49 ns late)
+     - a register read answers one cycle after the strobe, and the interface
+       SDC gives hits to response a multicycle of two; the assertion
+       ``register_hits_hold`` checks it in every bench run, and a write
+       loads zero as its response
+     - b2ad0ce, 4209c9d
+   * - flat hold
+     - the ECO rounds repaired hold to 0.05 ns, and flat timing read 30 ps
+       less than the top alone on a scan hop
+     - hold repaired to 0.08 ns in the ECO rounds
+     - 566a6d9
+
+The RTL changes keep the behaviour at the ports, except that a register read
+is acknowledged one ``clk`` cycle later, within the interface's three cycles
+each way. The bench passes 16 of 16 after each. An independent review of these
+changes (design review, fourth review) found that the assertions behind both
+exceptions were armed only by a falling reset, so that 9 of the 12 bench runs
+checked nothing; they are now armed in every run, and a register read answered
+in the strobe's cycle fails all 12. The window controller of 61b06b1 is proven equal to the one before
+these changes by Yosys (the copies' invariant by temporal induction from
+reset, then equiv_induct with the invariant assumed); each proof fails on a
+copy with a wrong wrap term. The mutant run on ef5d3f0 left 28 of 30 and 18
+of 20, with the count's own increment a new survivor (tb/mutants.rst).
+
+Runs to global route
+--------------------
+
+Each of these ran ``make DESIGN=esm_sampler top-global-route`` at 8 threads
+on the tile views of closing-1, beside the closing run's tile build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - latest clock arrival (ns)
+     - skew (ns)
+     - worst path
+   * - closing-1 at global route
+     - 4aceb98
+     - -0.722
+     - -7.15
+     - +0.023
+     - 3.220
+     - 0.731
+     - window length compare
+   * - top-grt-4
+     - 894d0a3
+     - -0.814
+     - -3.44
+     - -0.001
+     - 2.953
+     - 0.506
+     - ``window_length`` through a ripple decrement into the compare
+   * - top-grt-5
+     - 350b38a
+     - -0.963
+     - -12.86
+     - -0.103
+     - 2.888
+     - 0.647
+     - the count's ripple increment into the compare
+   * - top-grt-6
+     - ef5d3f0
+     - -0.339
+     - -2.39
+     - +0.099
+     - 3.122
+     - 0.420
+     - the skew loops' margin registers
+
+Clock figures are the tree stage's report at global route (slow corner,
+tile registers counted at their pin plus the tile's own insertion). In
+top-grt-6 the four tile pins read 1.734 to 1.826 ns against 1.520 to 1.924
+ns in closing-1. The window flags and the register read no longer appear
+among the worst paths; what remains is the class that the ECO rounds
+repaired in closing-1 (the skew loops' margins, the bins' increments).
