@@ -161,3 +161,45 @@ top-grt-6 the four tile pins read 1.734 to 1.826 ns against 1.520 to 1.924
 ns in closing-1. The window flags and the register read no longer appear
 among the worst paths; what remains is the class that the ECO rounds
 repaired in closing-1 (the skew loops' margins, the bins' increments).
+
+closing-2 and closing-3
+-----------------------
+
+closing-2 was ``make signoff`` from a clean clone on ef5d3f0. The tile signed
+off (SIGNOFF PASS, 28 passed), and the top's first extraction, ahead of the
+ECO, read -1.119 ns from ``lane_hit[3]`` to ``held_response``, the register
+read above. The machine was shut down while the ECO stage ran, so no top
+sign-off, own check or hand-off was made. The register read's multicycle
+(b2ad0ce) and the fourth review's fixes (4209c9d) followed, and closing-3 was
+started on 4209c9d in a fresh clone with an empty build folder, at the
+flow's 8 threads with the tile's sign-off at 4 beside them.
+
+The tile's sign-off::
+
+    SIGNOFF PASS esm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The top at each stage (slow corner for setup, fast for hold; clock figures
+from the stage's clock report, tile registers counted at their pin plus the
+tile's own insertion)::
+
+    stage                          setup WNS  TNS      hold     latest clock  skew
+    global route (after repair)    -0.233     -3.81    +0.095   3.052         0.460
+    route, first extraction        -0.661     -23.98   -0.070   3.398         0.617
+    ECO stage (balance, re-route)  -0.731     -39.80   -0.008
+
+At global route the worst paths were the classes that the ECO rounds
+repaired in closing-1 (the skew loops' margins, the bins' increments, the
+lane multipliers). The tree stage moved 46 inferred gates to their
+registers' centre, none off a macro. On the first extraction the launch
+clock of the histogram controller's reads of the lanes' SRAM data came 0.51
+ns after its capture clock (3.355 against 2.841 ns), and the ECO stage's
+balance (target 3.370 ns, set by a front-end gate's tap) raised the early
+parts. After the ECO stage the worst path is a root gate's enable::
+
+    -0.731  u_histograms.u_controller.state[0]_reg -> u_clock_control.u_histogram_gate.u_cell (GATE)
+            launch clock 3.543 ns, gate clock 0.831 ns; a 1x buffer on 0.167 pF and a 1x
+            inverter on 0.157 pF (1.05 and 0.98 ns of slew) on the way
+    -0.579  u_histograms.g_lane[2].u_lane.pin_data[21]_reg -> u_controller.g_lane[2].maximum_count[16]_reg
+    -0.510  u_register_port.access_write_data[2]_reg -> an inferred gate's enable
+    -0.497  u_register_bank.trim_hit_reg -> u_clock_control.u_front_end_gate.u_cell (GATE)
+    -0.472  u_histograms.u_controller.g_lane[6].maximum_count[14]_reg -> u_register_port.held_response[14]_reg
