@@ -37,3 +37,35 @@ commit on.
 From the freeze on, a change to ``rtl/`` names its reason in its commit
 message: a report of a run, a finding of the design review, or a failing
 test.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 5785b58
+     - histogram SRAM address copy
+     - top-signoff-1, the access index's loop
+   * - 9f00153
+     - register reads as an AND-OR of registered one-hot hits, window
+       flags without the increment
+     - top-eco-route-3, the register port's read multiplexer and the
+       window flags
+   * - 39e6c25
+     - result select set as the access starts, a multicycle of two
+     - closing-1's flat timing, the tile readout
+   * - 350b38a, 61b06b1
+     - window flags from registered copies of the count plus one and plus
+       two
+     - top-grt-4 and top-grt-5, the ripple decrement and increment into
+       the compare
+   * - b2ad0ce
+     - register read answered a cycle after the strobe, a multicycle of two
+     - closing-2's first extraction, ``lane_hit`` to ``held_response``
+   * - 4209c9d
+     - assertions armed in every bench run, a write's response zero
+     - design review, cases 21 and 22
