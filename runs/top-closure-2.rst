@@ -203,3 +203,32 @@ parts. After the ECO stage the worst path is a root gate's enable::
     -0.510  u_register_port.access_write_data[2]_reg -> an inferred gate's enable
     -0.497  u_register_bank.trim_hit_reg -> u_clock_control.u_front_end_gate.u_cell (GATE)
     -0.472  u_histograms.u_controller.g_lane[6].maximum_count[14]_reg -> u_register_port.held_response[14]_reg
+
+The ECO rounds on the routed wires then repaired these classes. The first
+round resized the weak drivers on the wire-bound nets and buffered them, and
+three rounds ran, each kept only if hold stayed met and setup gained::
+
+    round setup_wns_ns setup_tns_ns hold_wns_ns cells_added cells_resized nets_rerouted antenna_nets seconds
+    0     -0.731       -39.800      -0.008      0           0             0             0            0
+    1     -0.210       -0.446       0.017       269         177           1043          1            2707
+    2     -0.175       -0.326       0.072       19          21            102           0            2010
+    3     0.105        0.000        0.080       6           11            57            0            1293
+    kept_round 3
+
+The final stage read setup +0.105 ns and hold +0.080 ns. Sign-off's slack
+check on the same database read setup +0.202 ns and hold +0.101 ns, 0.097 ns
+better on setup, since it times with another revision of the cell Liberty
+(0.23 ns in top-eco-route-3, whose worst path ran through more cells)::
+
+    slow, func, setup   +0.2022  u_register_port.access_write_reg -> inferred gate _54870_ (enable)
+                        +0.2547  u_register_bank.trim_hit_reg -> u_clock_control.u_front_end_gate.u_cell (GATE)
+                        +0.2758  u_histograms.g_lane[0].u_lane.pin_data[23]_reg -> u_controller.g_lane[0].maximum_count[6]_reg
+    fast, func, hold    +0.1007  u_histograms.g_lane[7].u_lane.write_bin[4]_reg -> u_histograms.g_lane[7].u_lane.u_sram.u_macro
+
+The clock at the final stage (slow corner; tile registers at their pin plus
+the tile's own 1.132 ns)::
+
+    top registers     3.153 to 3.517 ns, mean 3.337 ns
+    tile clock pins   2.136 to 2.221 ns (u_tile0 to u_tile3: 2.136, 2.221, 2.169, 2.188)
+    SRAM clock pins   2.060 to 3.472 ns, mean 3.211 ns
+    skew over the compute domain 0.413 ns slow, 0.223 ns fast
