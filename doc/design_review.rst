@@ -186,7 +186,9 @@ that is not made yet is given as the change the plan needs.
      - Trunk buffers at equal arcs of every trunk (0, 771 and 1,542 um)
        wherever the turn falls, and a delay step for each tile gate from its
        own pin's arrival.
-     - flat timing at the fast corner, pending: the closing sign-off run
+     - flat timing at the fast corner. Fixed by each tile as a balance part
+       of its own (5d60c1a): the tile pins read 2.136 to 2.221 ns slow at
+       closing-3's final stage
    * - 7
      - The tree stage gives the clock nets above the leaves the mean
        resistance of Metal4 to TopMetal2, 0.26 ohm/um, while Metal4 and
@@ -212,7 +214,7 @@ that is not made yet is given as the change the plan needs.
      - Open. The balance raises every part to the latest one, so the tile
        registers (pin plus the tile's own 0.97 to 1.30 ns) set the figure,
        and the tile pins must come earlier by about 0.3 ns.
-     - insertion-delay check, pending: the closing sign-off run
+     - insertion-delay check, open after closing-3 (``signoff/pending``)
    * - 9
      - The clock regions still split the strips at 1,017, 1,694, 2,371 and
        3,048 um, the tile edges before the outline was fixed. Tile 0 now
@@ -230,7 +232,7 @@ that is not made yet is given as the change the plan needs.
      - low
      - The tree stage and global route are run again on the merged design
        before its figures enter the specification.
-     - pending: the closing sign-off run
+     - closing-3, whose tree stage and routes ran on the merged design
    * - 11
      - The address copy counts for itself, so each of its outputs drives its
        own incrementer and the address multiplexers of all eight lanes across
@@ -242,7 +244,7 @@ that is not made yet is given as the change the plan needs.
      - The copy takes the index's next value and is kept from merging in
        synthesis by a keep attribute on its outputs, so it drives the SRAM
        pins alone and sits in no loop.
-     - slack check, pending: the closing sign-off run
+     - slack check, met in closing-3
    * - 12
      - The ECO rounds take the double-spacing rule off every clock net, on
        the ground that they route no clock net. A net is routed again whenever
@@ -254,8 +256,8 @@ that is not made yet is given as the change the plan needs.
      - medium
      - Clock nets stay out of the nets routed again, or are routed again with
        their rule, and the stage reports the clock arrivals before and after.
-     - clock and skew checks, insertion-delay check, pending: the closing
-       sign-off run
+     - clock and skew checks, insertion-delay check. Not changed; the
+       clock checks pass in closing-3
    * - 13
      - An ECO round is kept on router markers and setup slack alone, so a
        round that gains setup but loses hold, or ends with antenna nets after
@@ -265,7 +267,9 @@ that is not made yet is given as the change the plan needs.
      - low
      - A round is kept only if hold and the antenna count are no worse, and
        the setup margin covers the 0.2 ns.
-     - slack and antenna checks, pending: the closing sign-off run
+     - slack and antenna checks. A round is kept only if hold is met and
+       setup gains; the antenna count is not part of the choice, and
+       closing-3's kept round had none
    * - 14
      - The root gates' enables are launched at the leaves and captured at the
        root, so the whole tree below the gates (about 3.4 ns) comes off their
@@ -274,16 +278,19 @@ that is not made yet is given as the change the plan needs.
      - high
      - Repair holds data nets to the flow's 1.0 ns slew in the ECO, the
        shorter tree reduces the depth below the gates, and the enable
-       registers are to be placed next to the gates.
-     - top-signoff-1, pending: the closing sign-off run
+       registers are to be placed next to the gates. The registers were not
+       moved. In closing-3 the ECO rounds repaired the class from -0.731 ns
+       to a met path (+0.255 ns at the front-end gate in sign-off).
+     - top-signoff-1, closing-3 slack check
    * - 15
      - The histogram controller's running and largest counts read the
        southern lanes' pin-edge registers across the tile row, on nets that
        go round the tiles (top-signoff-1).
      - medium
      - Not made yet. The compare of each southern lane is to be placed in the
-       south strip, so that only its result crosses the tile row.
-     - top-signoff-1, pending: the closing sign-off run
+       south strip, so that only its result crosses the tile row. Not made;
+       the ECO rounds met the class in closing-3 (+0.276 ns).
+     - top-signoff-1, closing-3 slack check
    * - 16
      - Synthesis maps the 32-bit counters, incrementers and compares as ripple
        chains of about 30 gates. At top-cts-3's global route the window
@@ -291,9 +298,11 @@ that is not made yet is given as the change the plan needs.
        its launch clock 0.42 ns later than its capture clock, and a bin
        count's increment from bit 0 to bit 31 by 0.191 ns.
      - high
-     - Not made yet. A prefix structure for these adders and compares in
-       synthesis.
-     - top place reports, pending: the closing sign-off run
+     - The window flags compare registered copies of the count plus one and
+       plus two (61b06b1), which takes the compare's chain off the count's
+       increment. The bin increments stay ripple chains, which the ECO
+       rounds met in closing-3.
+     - top place reports, closing-3 slack check
    * - 17
      - The ECO repaired on the first route's wires and read +0.003 ns, then
        routed the whole top again, which gave the wire-bound paths their delay
@@ -301,7 +310,7 @@ that is not made yet is given as the change the plan needs.
      - high
      - The ECO repairs on its own routed wires and routes only the nets that
        changed. Sign-off then read -0.046 ns at one endpoint (top-eco-route-1).
-     - top-eco-route-1, pending: the closing sign-off run
+     - top-eco-route-1, closing-3 (three rounds, -0.731 to +0.105 ns)
    * - 18
      - 81 output ports were driven with no buffer, three SRAM input pins were
        over their 0.595 ns slew (worst 0.680 ns at ``B_DIN[19]`` of H5), and
@@ -310,7 +319,7 @@ that is not made yet is given as the change the plan needs.
      - Every input and output port has a buffer, and each SRAM pin over 0.45
        ns gets a driver. Every slew, load and fanout item then passed, with
        0.447 ns at the worst SRAM pin (top-eco-route-1).
-     - top-eco-route-1, pending: the closing sign-off run
+     - top-eco-route-1, closing-3 electrical check
    * - 19
      - Flat timing misses setup by 0.271 ns across the tile boundary, from
        the register bank's result select through the tile's combinational
@@ -318,11 +327,11 @@ that is not made yet is given as the change the plan needs.
        endpoint left after the routed ECO is in the register port's read
        multiplexer (-0.046 ns, top-eco-route-1).
      - medium
-     - Not made yet. A register read already takes several cycles, so the
-       bank can capture ``res_data`` two cycles after ``res_sel``, timed as a
-       multicycle path with a testbench assertion that ``res_sel`` holds over
-       both cycles.
-     - flat timing, pending: the closing sign-off run
+     - The select is set as the access starts and the result is taken two
+       edges later, timed as a multicycle of two with the assertion
+       ``result_select_holds`` (39e6c25). The register read followed the
+       same way (b2ad0ce, case 21).
+     - flat timing of closing-3
    * - 20
      - Mutants survive at both levels, 28 of 30 and 18 of 20 in control logic
        at the top and at the tile, after the tile's own bench caught two
