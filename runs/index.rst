@@ -359,3 +359,46 @@ utilization follows the specification's definition for each level.
      -
      -
      - :doc:`top-closure-2`
+   * - closing-3 (tile)
+     - ``esm_tile``
+     - ``make signoff`` from a clean clone, commit 4209c9d: SIGNOFF PASS
+     - +0.229
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 275,555, 56.9%
+     - :doc:`top-closure-2`
+   * - closing-3 (top)
+     - ``esm_sampler``
+     - ``make signoff`` from a clean clone, commit 4209c9d: SIGNOFF FAIL on
+       the stale pending row of the top's setup alone
+     - +0.202
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 672,874, 59.2%
+     - :doc:`top-closure-2`
+   * - closing-3-top-2
+     - ``esm_sampler``
+     - the sign-off command at commit 70ac3c1 on closing-3's outputs:
+       SIGNOFF PASS
+     - +0.202
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 672,874, 59.2%
+     - :doc:`top-closure-2`
+   * - release-1.1 (tile)
+     - ``esm_tile``
+     - ``signoff run --release`` at commit 70ac3c1 on closing-3's outputs:
+       SIGNOFF PASS
+     - +0.229
+     - 0
+     - +0.110
+     -
+     - 0
+     - 275,555, 56.9%
+     - :doc:`release-1.1`

@@ -232,3 +232,71 @@ the tile's own 1.132 ns)::
     tile clock pins   2.136 to 2.221 ns (u_tile0 to u_tile3: 2.136, 2.221, 2.169, 2.188)
     SRAM clock pins   2.060 to 3.472 ns, mean 3.211 ns
     skew over the compute domain 0.413 ns slow, 0.223 ns fast
+
+The sign-off runs. closing-3's own run failed only on the row of the top's
+setup that ``signoff/pending`` still held; commit 70ac3c1 removed the row,
+and the sign-off command was run again on closing-3's outputs in a clone of
+70ac3c1 (closing-3-top-2)::
+
+    closing-3        SIGNOFF PASS esm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    closing-3        SIGNOFF FAIL esm_sampler (not signed off): 29 passed; failed: slack
+                         fail pending/*: nothing fails under the pending row esm_sampler:slack: remove the row
+    closing-3-top-2  SIGNOFF PASS esm_sampler: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's own checks of closing-3::
+
+    flat-timing (slow, func)  PASS setup overall: 0.023 ns
+                              PASS hold overall: 0.218 ns
+                              PASS setup tiles -> top readout: 1.871 ns, u_tile3/lag[3].result[17]_reg/Q to u_register_port.held_response[17]_reg/D
+                              FAIL clock skew: 1.547 ns over 9412 registers (5384 in the tiles) and 18 SRAM clock pins (at most 0.6),
+                                   earliest 2.192 ns at u_snapshot.g_sram[0].u_sram.u_macro/A_CLK, latest 3.739 ns at u_tile1/lag[3].lane[4].product[4]_reg/CLK
+    insertion-delay (slow)    top registers 3.354 to 3.729 ns, tile registers 3.329 to 3.739 ns, SRAM clock pins 2.192 to 3.687 ns
+                              FAIL insertion delay: 3.739 ns at most, at u_tile1/lag[3].lane[4].product[4]_reg/CLK, over 3.0 ns
+
+The tile readout that missed by 0.355 ns in closing-1 now has 1.871 ns, and
+the flat setup and hold are met. The skew is set by one SRAM clock pin. The
+registers of both levels span 3.329 to 3.739 ns (0.410 ns), and the other
+SRAM pins lie inside that span. The balance counts only flip-flops as a
+tap's sinks (``direct_registers`` in the tree scripts), so a tap that drives
+SRAM clock pins alone gets no delay chain; the tap of this pin was not
+looked up on the database. Counting SRAM clock pins as sinks is the next
+change. The insertion delay follows the latest part, a front-end gate's tap
+(3.302 ns on the first extraction), to which the balance raises the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing-1
+     - closing-3
+   * - setup WNS (sign-off, slow)
+     - -0.610 ns, 20 endpoints
+     - +0.202 ns
+   * - hold WNS (sign-off, fast)
+     - +0.011 ns
+     - +0.101 ns
+   * - flat setup and hold
+     - -0.745 and -0.020 ns
+     - +0.023 and +0.218 ns
+   * - flat skew, slow
+     - 0.748 ns
+     - 1.547 ns (0.410 ns over the registers)
+   * - insertion, latest register, slow
+     - 3.938 ns
+     - 3.739 ns
+   * - top cell area, routed utilization
+     - 669,818 um2, 59.1%
+     - 672,874 um2, 59.2%
+
+What is left open
+-----------------
+
+- The skew over the compute domain, set by one snapshot SRAM clock pin
+  that the balance does not count.
+- The insertion delay, 0.74 ns over the 3.0 ns budget. The tile's own tree
+  (1.13 ns) and the tile trunks (2.14 to 2.22 ns at the tile pins) together
+  already reach 3.3 ns, so the budget needs a shorter tile tree or tile
+  trunk as well as an earlier front end.
+- The root gates' enables are still launched at the leaves (design review,
+  case 14); the ECO rounds met them in closing-3 with 0.20 to 0.25 ns to
+  spare.
