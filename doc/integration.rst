@@ -10,11 +10,16 @@ what the chip needs to place, clock, power and test it. The ports and their
 behaviour are given in *Mallorca-ESM sampler interface*, and the design and
 its budgets in *Mallorca-ESM sampler specification*.
 
-The block is not signed off yet. The clock insertion figures below come
-from the closing run (closing-1); the other measured figures come from the
-top's first whole sign-off run, top-signoff-1 in the run records, and from
-its build, and were not taken again from the closing run. The README lists
-the open misses.
+The block is not signed off. In the closing run closing-3 the sign-off
+command gave SIGNOFF PASS for the tile but SIGNOFF FAIL for the top, whose
+slack check failed only because ``signoff/pending`` still held a row for a
+miss that no longer fails. The command passed the top when it was run again
+on closing-3's outputs after that row was removed (closing-3-top-2 in the
+run records). The project's own checks of closing-3 failed on the skew
+across the compute domain (1.547 ns against 0.6 ns, flat-timing) and on
+the insertion delay (see Clock insertion delay). The measured figures below
+come from closing-3 and its build unless a figure names another run. The
+README lists the open misses.
 
 Hand-off views
 --------------
@@ -70,7 +75,7 @@ puts their pins on those edges. The LEF blocks every layer from Metal1 to
 TopMetal2 over the whole outline, so the chip routes nothing across the
 block.
 
-The table below is generated from the hand-off LEF of top-signoff-1.
+The table below is generated from the hand-off LEF of closing-3.
 
 .. include:: esm_sampler_pins.inc
 
@@ -95,8 +100,8 @@ Clock insertion delay
 
 The clock reaches the block's registers long after the ``clk`` pin. The
 table gives the late arrival after an edge at the pin, from the project's
-insertion-delay check on the outputs of the closing run (closing-1), each
-corner timed alone on the extracted parasitics of both levels.
+insertion-delay check in closing-3, each corner timed alone on the final
+netlists and extracted parasitics of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -105,36 +110,42 @@ corner timed alone on the extracted parasitics of both levels.
      - slow corner
      - fast corner
    * - top's ``clk`` registers
-     - 3.19 to 3.68 ns, mean 3.50 ns
-     - 1.51 to 1.72 ns, mean 1.62 ns
+     - 3.354 to 3.729 ns, mean 3.544 ns
+     - 1.520 to 1.694 ns, mean 1.625 ns
    * - SRAM clock pins
-     - 3.39 to 3.61 ns, mean 3.49 ns
-     - 1.53 to 1.65 ns, mean 1.60 ns
+     - 2.192 to 3.687 ns, mean 3.411 ns
+     - 1.044 to 1.680 ns, mean 1.555 ns
    * - tile registers
-     - 3.35 to 3.94 ns, mean 3.64 ns
-     - 1.55 to 1.82 ns, mean 1.68 ns
+     - 3.329 to 3.739 ns, mean 3.569 ns
+     - 1.566 to 1.748 ns, mean 1.668 ns
 
-The latest are the registers of ``u_tile2``, about 0.2 ns after the other
-tiles'. The hand-off Liberty of the top gives ``clk`` a shorter clock path,
-which ends near the clock gates and the tile clock pins; the figures above
-are the ones the chip's tree must use.
+The latest are the registers of ``u_tile1``, whose mean arrival is 0.04 to
+0.09 ns after the other tiles' at the slow corner (3.614 ns against 3.525
+to 3.576 ns) and 0.02 to 0.05 ns after them at the fast corner. The latest
+single register is also in ``u_tile1``, at 3.739 and 1.748 ns. The earliest
+pin is the clock pin of the first snapshot SRAM
+(``u_snapshot.g_sram[0]``), at 2.192 and 1.044 ns, and it sets the skew
+that the flat-timing check failed on.
 
 The chip's tree must account for the mean arrival at the top's registers.
-At the slow corner it is over the specification's insertion-delay budget,
-which stands as an open miss of the project. The port budgets count from
-that mean arrival (see Port budgets), so the converters' and the
-conditioner's registers see the budgets as stated only when their own clock
-arrives at the same time. A chip tree that clocks them at the ``clk`` pin's
-arrival instead loses the insertion delay from the converter side's hold
-and the conditioner side's setup.
+At the slow corner the latest arrival, 3.739 ns, is over the
+specification's insertion-delay budget of 3.0 ns, so the check failed in
+closing-3 and the miss stays open. The port budgets count from that mean
+arrival (see Port budgets), so the converters' and the conditioner's
+registers see the budgets as stated only when their own clock arrives at
+the same time. A chip tree that clocks them at the ``clk`` pin's arrival
+instead loses the insertion delay from the converter side's hold and the
+conditioner side's setup.
 
 Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk`` in the hand-off Liberty (2.83 and 3.01 ns at the slow corner, 1.23
-and 1.35 ns at the fast corner) fall near the arrival at the clock gates
-and the tile clock pins, about 1.1 ns short of the registers at the slow
-corner. A clock tree tool that balances the block by those attributes must
-be given the figures above instead. The Liberty's timing arcs are timed
-through the whole tree to the registers.
+``clk`` in the hand-off Liberty of closing-3 do not span the arrivals
+above. For a rising edge they are 2.00 and 3.52 ns at the slow corner and
+0.95 and 1.08 ns at the fast corner (1.96 and 2.08 ns, 0.93 and 1.03 ns for
+a falling edge). The minimum lies 1.3 ns before the earliest register at
+the slow corner, and at the fast corner the maximum lies 0.67 ns before the
+latest register. A clock tree tool that balances the block by those
+attributes must be given the figures above instead. The Liberty's timing
+arcs are timed through the whole tree to the registers.
 
 Port budgets
 ------------
@@ -142,9 +153,9 @@ Port budgets
 Each budget is the specification's, set in the SDC as a delay outside the
 block. It counts from the mean clock arrival at the block's registers, which
 the SDC marks by ``-reference_pin`` on one register's clock pin near that
-mean. The last column shows what the chip sees at the
-pins, from the timing arcs of the hand-off Liberty of top-signoff-1, after
-an edge at the clock pin and into 23.4 fF.
+mean. The last column shows what the chip sees at the pins, from the
+timing arcs of the hand-off Liberty of closing-3, after an edge at the
+clock pin and into 23.4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -156,24 +167,24 @@ an edge at the clock pin and into 23.4 fF.
    * - ``adc_data``, ``adc_valid``
      - 3.0 ns input delay on ``clk``, 0 ns minimum
      - a ``sg13g2_buf_4`` driver
-     - settled by 1.65 and 0.82 ns after the edge, held until 2.74 and 1.24 ns
+     - settled by 1.69 and 0.88 ns after the edge, held until 2.50 and 1.20 ns
        after it
    * - ``adc_trim``
      - 3.4 ns output delay on ``clk``, 0 ns minimum
      - 10 fF of load
-     - changes 4.46 to 5.59 ns and 1.99 to 2.42 ns after the edge
+     - changes 3.92 to 4.44 ns and 1.79 to 1.98 ns after the edge
    * - ``cs_data``, ``cs_valid``
      - 3.75 ns output delay on ``clk``, 0 ns minimum
      - 20 fF of load
-     - changes 4.53 to 5.75 ns and 1.97 to 2.43 ns after the edge
+     - changes 3.68 to 6.13 ns and 1.75 to 2.61 ns after the edge
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 10 ns input delay on ``cfg_clk``, 0 ns minimum
      - a ``sg13g2_buf_4`` driver
-     - setup at most 1.30 and 0.39 ns, hold at most 0.03 and 0.05 ns
+     - setup at most 0.97 and 0.31 ns, hold at most 0.11 and 0.07 ns
    * - ``cfg_ack``, ``cfg_rdata``
      - 10 ns output delay on ``cfg_clk``, 0 ns minimum
      - 10 fF of load
-     - changes 1.27 to 1.46 ns and 0.55 to 0.62 ns after the edge
+     - changes 1.41 to 1.63 ns and 0.60 to 0.69 ns after the edge
    * - ``clk``, ``cfg_clk``
      -
      - a ``sg13g2_buf_8`` driver
@@ -184,10 +195,12 @@ an edge at the clock pin and into 23.4 fF.
      -
 
 The hand-off Liberty also gives the load that each input puts on the chip's
-driver. At the slow corner it is 3 to 9 fF on the converter inputs, 20 fF on
-``clk`` and 42 fF on ``cfg_clk``, and up to 0.10 pF on the register port's
-inputs. The test inputs take the most, 0.40 pF on ``test_mode`` and up to
-0.23 pF on ``scan_in``.
+driver. At the slow corner it is 3 to 25 fF on ``adc_data`` and 32 fF on
+``adc_valid``, 20 fF on ``clk`` and 55 fF on ``cfg_clk``, and up to
+0.105 pF on the register port's inputs (``cfg_wdata``). The scan inputs take
+the most, up to 0.19 pF on ``scan_in``, while ``test_mode`` takes 33 fF and
+``scan_enable`` 23 fF. The reset pins take 6 fF (``rst_n``) and 44 fF
+(``cfg_rst_n``).
 
 The minimum delay of 0 ns means that the chip's path to or from a port may
 be as short as it likes, as long as the clocks at both ends arrive together.
@@ -238,8 +251,7 @@ functional operation ``test_mode`` and ``scan_enable`` are tied to 0.
 
 There are eight chains from ``scan_in[c]`` to ``scan_out[c]``. The interface
 (section Scan) gives how the tiles' chains are strung into them. The chain
-report of the top's placement in the top-signoff-1 build gives these
-lengths:
+report of the top's placement in closing-3 gives these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -249,20 +261,28 @@ lengths:
      - flip-flops in each
    * - 0 to 5
      - ``clk``
-     - 1333
+     - 1345
    * - 6
      - ``clk``
-     - 1331
+     - 1342
    * - 7
      - ``cfg_clk``
      - 91
 
 Loading every chain thus takes as many shift cycles as the longest chain
-holds, 53.32 us at 25 MHz. The scan shift SDC leaves the tester 40% of each
-clock period on either side of the scan pins. The shift mode was simulated
-through every chain of both levels on the final netlists, with these
-lengths (scan-sim in top-signoff-1). Capture with ``scan_enable`` at 0 and
+holds, 1345 cycles or 53.80 us at 25 MHz. The scan shift SDC leaves the
+tester 40% of each clock period on either side of the scan pins. The shift
+mode was simulated through every chain of both levels on the final
+netlists (scan-sim in closing-3). It passed on the top's eight chains of up
+to 1345 flip-flops and the tile's four chains of up to 337, with 96 bits
+through each chain after its length. Capture with ``scan_enable`` at 0 and
 ``test_mode`` at 1 has no constraints of its own and was not timed.
+
+Note that the final-layout check of closing-3 also ran the floorplan's
+chain trace on the top's final database, where it is not judged (CI judges
+it on the placed design). There it reported every chain broken after 1 to
+143 flip-flops from its ``scan_in`` pin and 3858 flip-flops on no chain,
+which disagrees with the simulation above. The cause was not looked into.
 
 Power
 -----
@@ -284,23 +304,70 @@ grid into each strap end. The block has no other TopMetal2 shape in those
 margins.
 
 The specification shares the 3% static drop per rail as 1.0% in the tile
-and 2.0% in the top, because the drops of the two levels add. Sign-off
-measured 0.11% in the tile and 0.36% in the top (4.3 mV of 1.2 V), 0.47% in
-all (ir-drop in top-signoff-1). Each level's figure feeds the supply over
-the whole length of its pins, the top's TopMetal2 straps and the tiles'
-Metal5 straps. The chip's own drop up to the straps, and along them where
-it feeds them only at their ends, is outside the block's share and was not
-analysed.
+and 2.0% in the top, because the drops of the two levels add. The sign-off
+runs of closing-3 measured these drops at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - tile
+     - 0.11% (1.33 mV)
+     - 0.10% (1.23 mV)
+     - 1.0%
+   * - top
+     - 0.36% (4.33 mV)
+     - 0.30% (3.62 mV)
+     - 2.0%
+
+The project's ir-drop check of closing-3 adds the two levels' figures,
+0.11% and 0.36%, to 0.47% in all against the specification's 3%. Each
+level's figure feeds the supply over the whole length of its pins, the
+top's TopMetal2 straps and the tiles' Metal5 straps. The chip's own drop up
+to the straps, and along them where it feeds them only at their ends, is
+outside the block's share and was not analysed.
+
+Under the sustained workload the block draws 211.2 mW at the typical
+corner, by the power check of closing-3's sign-off run of the top, in which
+each tile counts with the 26.69 mW of its own run. The idle-power check of
+closing-3 compares the standard cells' power at idle (sample valid low,
+configuration clock running) with their power under the workload, both
+from the bench on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - idle
+     - workload
+     - ratio
+   * - typical
+     - 13.44 mW
+     - 177.92 mW
+     - 7.6%
+   * - slow
+     - 10.88 mW
+     - 145.86 mW
+     - 7.5%
+
+The specification allows 15%. The same check puts the standard cells and
+SRAMs together at 230.49 mW under the workload at the typical corner. It
+takes its activity from its own run of the bench and not from the sign-off
+run, and the two totals were not reconciled.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
 
 The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one of them is
 wider than 5 um and they run side by side for over 50 um. The block's own
-TopMetal2 shapes are at most 2.2 um wide (final-layout in top-signoff-1), so
-the rule binds only where the chip runs a TopMetal2 line wider than 5 um
-beside one of them. Such a line must keep 5 um from every strap it runs
-beside. Outside the outline this always holds along the north and south
+TopMetal2 shapes are the 33 supply straps, 2.2 um wide in the hand-off LEF
+of closing-3, and the final-layout check of closing-3 found none wider than
+5 um. The rule therefore binds only where the chip runs a TopMetal2 line
+wider than 5 um beside one of them. Such a line must keep 5 um from every
+strap it runs beside. Outside the outline this always holds along the north and south
 edges, since the outermost straps lie 27.62 um inside the south edge and
 38.22 um inside the north edge. A line along the west or east edge crosses
 the straps' ends and runs beside none of them. A wide line drawn into a
@@ -310,17 +377,20 @@ to centre.
 Figures that rest on models
 ---------------------------
 
-- The top's timing, its timing views and the skew figures take the tile as
-  its own Liberty model. The flat-timing check of top-signoff-1 times the
-  tile boundaries on the tiles' netlists and parasitics instead.
+- The top's own timing and its timing views take the tile as its own
+  Liberty model. The flat-timing and insertion-delay checks of closing-3,
+  and with them the skew and insertion figures here, time the tiles on
+  their netlists and parasitics instead.
 - The hand-off Liberty of the top is itself a model written from the routed
   block, one corner at a time, and holds no power data.
 - The parasitics of each corner are one extraction with the kit's nominal
   rules, with every capacitance scaled by 1.12 for the slow and 0.88 for the
   fast corner. Resistance is nominal at every corner.
-- Power (213.4 mW under the sustained workload), the idle ratio and the
-  static drop are at the typical corner only.
+- Power under the workload and the static drop are at the typical corner
+  only, and the idle ratio at the typical and slow corners. Activity comes
+  from runs without cell delays, so glitch power is left out.
 - SRAM timing comes from the kit's Liberty. Its fast view is at -55 C, while
   the standard cells' fast view is at -40 C.
 - DRC and LVS of the top took the tiles and SRAMs as black boxes. The tile
   was checked in its own run, and the merged GDS was not checked as a whole.
+  DRC of closing-3 did not check density at either level.
