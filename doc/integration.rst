@@ -10,16 +10,15 @@ what the chip needs to place, clock, power and test it. The ports and their
 behaviour are given in *Mallorca-ESM sampler interface*, and the design and
 its budgets in *Mallorca-ESM sampler specification*.
 
-The block is not signed off. In the closing run closing-3 the sign-off
-command gave SIGNOFF PASS for the tile but SIGNOFF FAIL for the top, whose
-slack check failed only because ``signoff/pending`` still held a row for a
-miss that no longer fails. The command passed the top when it was run again
-on closing-3's outputs after that row was removed (closing-3-top-2 in the
-run records). The project's own checks of closing-3 failed on the skew
-across the compute domain (1.547 ns against 0.6 ns, flat-timing) and on
-the insertion delay (see Clock insertion delay). The measured figures below
-come from closing-3 and its build unless a figure names another run. The
-README lists the open misses.
+The block is not signed off. The sign-off command passes at both levels,
+the tile in the closing run closing-3 and the top when the command was run
+again on closing-3's outputs (closing-3-top-2), after closing-3 itself had
+failed the top only on a stale row of ``signoff/pending``. Two targets that
+the project's own checks measure stay open, the skew across the compute
+domain (1.547 ns against 0.6 ns, flat-timing) and the insertion delay (see
+Clock insertion delay). The measured figures below come from closing-3 and
+its build unless a figure names another run. The README lists the open
+misses.
 
 Hand-off views
 --------------
