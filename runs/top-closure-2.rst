@@ -253,6 +253,17 @@ The project's own checks of closing-3::
     insertion-delay (slow)    top registers 3.354 to 3.729 ns, tile registers 3.329 to 3.739 ns, SRAM clock pins 2.192 to 3.687 ns
                               FAIL insertion delay: 3.739 ns at most, at u_tile1/lag[3].lane[4].product[4]_reg/CLK, over 3.0 ns
 
+The other own checks passed: the four-state runs of the RTL and of the
+final netlists, the scan shift through every chain (8 chains of up to 1,345
+flip-flops at the top, 4 of up to 337 at the tile), the final layout (tile
+channels 10.08 um, 201 pin pairs on one track, no TopMetal2 over 5 um), the
+summed IR drop (0.47%) and the idle power (7.6% at the typical corner, 7.5%
+at the slow corner). ``make handoff`` passed with 11 views for each level,
+and ``make signoff`` ended with an error for the two failing own checks
+and the top's verdict. The idle-power check's own workload total (230.5 mW
+at the typical corner, SRAMs included) and the sign-off command's power
+figure (211.2 mW) come from different activity and were not reconciled.
+
 The tile readout that missed by 0.355 ns in closing-1 now has 1.871 ns, and
 the flat setup and hold are met. The skew is set by one SRAM clock pin. The
 registers of both levels span 3.329 to 3.739 ns (0.410 ns), and the other
