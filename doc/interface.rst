@@ -590,44 +590,44 @@ flip-flops alone. The last flip-flop of every chain has a reset, so
      - ``clk``
      - ``u_tile0`` chains 0 and 1
      - 674
-     - 660
-     - 1334
+     - 671
+     - 1345
    * - 1
      - ``clk``
      - ``u_tile0`` chains 2 and 3
      - 672
-     - 662
-     - 1334
+     - 673
+     - 1345
    * - 2
      - ``clk``
      - ``u_tile1`` chains 0 and 1
      - 674
-     - 660
-     - 1334
+     - 671
+     - 1345
    * - 3
      - ``clk``
      - ``u_tile1`` chains 2 and 3
      - 672
-     - 662
-     - 1334
+     - 673
+     - 1345
    * - 4
      - ``clk``
      - ``u_tile2`` chains 0, 1 and 2
      - 1011
-     - 323
-     - 1334
+     - 334
+     - 1345
    * - 5
      - ``clk``
      - ``u_tile2`` chain 3, then ``u_tile3`` chains 0 and 1
      - 1009
-     - 325
-     - 1334
+     - 336
+     - 1345
    * - 6
      - ``clk``
      - ``u_tile3`` chains 2 and 3
      - 672
-     - 661
-     - 1333
+     - 670
+     - 1342
    * - 7
      - ``cfg_clk``
      - none
@@ -636,10 +636,10 @@ flip-flops alone. The last flip-flop of every chain has a reset, so
      - 91
 
 The lengths are those of the chain report of the top's placement
-(``make DESIGN=esm_sampler top-place``) in the closing run, on the routed tile, whose chains
+(``make DESIGN=esm_sampler top-place``) in the closing run closing-3, on the routed tile, whose chains
 hold 337, 337, 337 and 335 flip-flops. They follow the tile's placement and the
 top's flip-flop count, and the scan shift simulation takes them from the same
-report. Loading or unloading every chain takes 1331 shift cycles, 53.24 us at
+report. Loading or unloading every chain takes 1345 shift cycles, 53.80 us at
 25 MHz.
 
 In the RTL, ``scan_out[c]`` of chains 0 to 6 comes from the last tile chain of
