@@ -402,3 +402,14 @@ utilization follows the specification's definition for each level.
      - 0
      - 275,555, 56.9%
      - :doc:`release-1.1`
+   * - release-1.1 (hand-off)
+     - both
+     - ``make handoff`` at commit 70ac3c1 on closing-3's outputs: 11 views
+       for each level, every flow stage up to date by its hash
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release-1.1`

@@ -49,7 +49,9 @@ The changes after it are listed there, each with its reason in its commit.
 
 Figures come from the closing run (closing-3, commit 4209c9d) unless the
 last column names another run. closing-3-top-2 is the top's sign-off run
-again on closing-3's outputs at commit 70ac3c1. Timing is at the slow corner
+again on closing-3's outputs at commit 70ac3c1. The earlier runs named here
+and in the open items stand on these commits: closing-1 on 4aceb98 and
+top-signoff-1 on 7f237a5. Timing is at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV, 225 ps
 setup and 50 ps hold uncertainty, on extracted parasitics.
 
