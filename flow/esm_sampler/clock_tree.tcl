@@ -318,6 +318,11 @@ proc group_gates {} {
 # other tiles' with the four balanced as one part. A part is a name, the
 # loads that its delay buffers drive, its sinks and an offset added to
 # their mean arrival.
+# An SRAM clock pin whose register hangs on a tap directly is driven by a
+# copy of the tap buffer, beside it on the same chain net. The copy is a
+# load of the tap's delay buffers too. In closing-3 it was left ahead of
+# them, and the two snapshot SRAMs were clocked 1.1 to 1.5 ns before the
+# registers.
 proc balance_parts {insertion} {
     set block [ord::get_db_block]
     set parts {}
@@ -325,9 +330,14 @@ proc balance_parts {insertion} {
         if {![string match clk_tap_* [$net getName]]} continue
         set tap [[$net getFirstOutput] getInst]
         set sinks [direct_registers $net]
-        if {[llength $sinks]} {
-            lappend parts [list [$tap getName] [list [$tap findITerm A]] $sinks 0.0]
+        if {![llength $sinks]} continue
+        set loads [list [$tap findITerm A]]
+        foreach load [net_loads [[$tap findITerm A] getNet]] {
+            if {[string match *_clk_buffer [[$load getInst] getName]]} {
+                lappend loads $load
+            }
         }
+        lappend parts [list [$tap getName] $loads $sinks 0.0]
     }
     set root_gates [root_gates]
     foreach gate [$block getInsts] {
