@@ -128,12 +128,12 @@ insertion-delay:
 	$(call insertion_run,fast_1p32V_m40C,$(FAST_CHECK_LIBERTY)) \
 	exit $$status
 
-# Tile pin alignment, channels and TopMetal2 spacing on the top's final
-# layout, by the top's floorplan checks run on its final database. Only the
-# checks named here are judged; the rest are the floorplan's, judged in CI.
-# The tile's routing layers are judged by sign-off's routing check.
+# Tile pin alignment, channels, TopMetal2 spacing and scan chains on the
+# top's final layout, by the top's floorplan checks run on its final database.
+# Only the checks named here are judged; the rest are the floorplan's, judged
+# in CI. The tile's routing layers are judged by sign-off's routing check.
 FINAL_DATABASE ?= build/esm_sampler/6_final.odb
-final_layout_checks = tile_row tile_pins topmetal2_straps
+final_layout_checks = tile_row tile_pins topmetal2_straps scan_chains
 
 final-layout:
 	@$(MAKE) --no-print-directory DESIGN=esm_sampler final-layout-top

@@ -444,7 +444,10 @@ if {[catch {
 # Eight chains from scan_in to scan_out, each within one clock: the tiles'
 # chains and the clk flip-flops on chains 0 to 6, the cfg_clk ones on chain 7.
 # A tile chain is followed from its scan_in pin to the tile's scan_out pin of
-# the same index.
+# the same index. On a routed database hold repair puts delay cells and
+# buffers into the chains and the scan enable is buffered into a tree, so
+# both are traced through any cell of the kit whose one output repeats its one
+# input.
 proc clock_source {net} {
     foreach bterm [$net getBTerms] {
         return [$bterm getName]
@@ -478,9 +481,11 @@ proc chain_successor {net scan_out depth} {
         }
     }
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            set found [chain_successor [[$inst findITerm X] getNet] $scan_out [expr {$depth + 1}]]
+        set master [[$iterm getInst] getMaster]
+        if {![dict exists $::repeaters [$master getName]]} continue
+        lassign [dict get $::repeaters [$master getName]] input output
+        if {[[$iterm getMTerm] getName] eq $input} {
+            set found [chain_successor [[[$iterm getInst] findITerm $output] getNet] $scan_out [expr {$depth + 1}]]
             if {$found ne ""} {
                 return $found
             }
@@ -489,7 +494,44 @@ proc chain_successor {net scan_out depth} {
     return ""
 }
 
+proc repeated_net {net depth} {
+    if {$net eq "NULL" || $depth > 20 || [llength [$net getBTerms]] > 0} {
+        return $net
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [dict exists $::repeaters [$master getName]]} {
+            lassign [dict get $::repeaters [$master getName]] input output
+            return [repeated_net [[[$iterm getInst] findITerm $input] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $net
+}
+
 if {[catch {
+    # Buffers and delay cells from the kit's Liberty
+    read_liberty [setting SLOW_LIBERTY]
+    set repeaters {}
+    foreach cell [get_lib_cells */*] {
+        set inputs {}
+        set outputs {}
+        set ports [$cell liberty_port_iterator]
+        while {[$ports has_next]} {
+            set port [$ports next]
+            switch [get_property $port direction] {
+                input { lappend inputs [get_name $port] }
+                output { lappend outputs $port }
+            }
+        }
+        $ports finish
+        if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] function] eq [lindex $inputs 0]} {
+            dict set repeaters [get_name $cell] [list [lindex $inputs 0] [get_name [lindex $outputs 0]]]
+        }
+    }
+    if {[dict size $repeaters] == 0} {
+        error "no buffer found in [setting SLOW_LIBERTY]"
+    }
+
     set scan_enable [[$block findBTerm [setting SCAN_ENABLE_PORT]] getNet]
     set scan_flops 0
     set tile_chains 0
@@ -499,7 +541,7 @@ if {[catch {
         set master [$inst getMaster]
         if {[string match [setting SCAN_FLOP_CELLS] [$master getName]]} {
             incr scan_flops
-            if {[[$inst findITerm [setting SCAN_ENABLE_PIN]] getNet] ne $scan_enable} {
+            if {[repeated_net [[$inst findITerm [setting SCAN_ENABLE_PIN]] getNet] 0] ne $scan_enable} {
                 lappend unenabled [$inst getName]
             }
         } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ne [setting CLOCK_GATE_CELL]} {
@@ -556,7 +598,7 @@ if {[catch {
     set missing [expr {$scan_flops - [llength [lsort -unique $visited]]}]
     set missing_tiles [expr {$tile_chains - [llength [lsort -unique $visited_tiles]]}]
     result scan_chains [expr {$scan_flops > 0 && [llength $plain] == 0 && [llength $unenabled] == 0 && [llength $broken] == 0 && $missing == 0 && $missing_tiles == 0 && [llength $mixed] == 0}] \
-        "chains of [join $lengths {, }] flip-flops+tile chains; plain flip-flops: [llength $plain]; scan enable elsewhere: [llength $unenabled]; broken: [llength $broken] $broken; on no chain: $missing flip-flops, $missing_tiles tile chains; on another clock's chain: [llength $mixed] [lrange $mixed 0 9]"
+        "chains of [join $lengths {, }] flip-flops+tile chains; plain flip-flops: [llength $plain]; scan enable elsewhere: [llength $unenabled] [lrange $unenabled 0 9]; broken: [llength $broken] $broken; on no chain: $missing flip-flops, $missing_tiles tile chains; on another clock's chain: [llength $mixed] [lrange $mixed 0 9]"
 } message]} {
     result scan_chains 0 $message
 }
