@@ -1,7 +1,7 @@
 # Sampler top: its own floorplan and placement, with the tile and the SRAMs as macros
 
 .PHONY: top top-synth top-floorplan top-place tile-views top-check-floorplan top-signoff-early \
-    top-cts top-global-route top-route top-eco top-eco-route top-final top-views top-scan-sdc top-signoff-backend
+    top-cts top-global-route top-route top-eco top-eco-route top-eco-electrical top-final top-views top-scan-sdc top-signoff-backend
 
 top:
 	$(MAKE) DESIGN=esm_sampler top-place top-check-floorplan top-signoff-early
@@ -93,11 +93,23 @@ top-eco-route: top-eco
 	    "$(platform_settings) $(eco_route_settings) TOOL_VERSIONS" \
 	    $(OPENROAD) flow/esm_sampler/eco_route.tcl
 
+# Electrical limits on the kept round's routed wires, only changed nets
+# routed again
+eco_electrical_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY SIGNAL_LAYER_RANGE CLOCK_LAYER_RANGE \
+    GLOBAL_ROUTE_ADJUSTMENTS CORNER_CAPACITANCE FREE_TEST_PORTS RCX_RULES REPAIR_MAX_SLEW ECO_PLACE_DISPLACEMENT \
+    ANTENNA_CELL FILL_CELLS DETAILED_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS
+
+top-eco-electrical: top-eco-route
+	@$(STAGE) $(BUILD)/5_5_eco_electrical.odb \
+	    "$(BUILD)/5_4_eco_route.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/eco_electrical.tcl flow/esm_sampler/extract.tcl $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES)" \
+	    "$(platform_settings) $(eco_electrical_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/esm_sampler/eco_electrical.tcl
+
 # The GDS is streamed from the final DEF with the SRAMs' and the tiles' GDS
 # merged in, and the picture is drawn from the GDS
-top-final: top-eco-route
+top-final: top-eco-electrical
 	@$(STAGE) $(BUILD)/6_final.odb \
-	    "$(BUILD)/5_4_eco_route.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/final.tcl flow/esm_sampler/gds.py flow/gds_image.py $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES) $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)" \
+	    "$(BUILD)/5_5_eco_electrical.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/final.tcl flow/esm_sampler/gds.py flow/gds_image.py $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES) $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)" \
 	    "$(platform_settings) $(final_settings) TOOL_VERSIONS" \
 	    sh -c "$(OPENROAD) flow/esm_sampler/final.tcl && \
 	        $(PYTHON_EXE) flow/esm_sampler/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(DESIGN) $(LAYER_MAP) $(CELL_GDS) '$(MACRO_GDS)' $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) && \

@@ -1,0 +1,167 @@
+# Top ECO on the kept round: electrical limits on its routed wires
+# The ECO rounds keep the round with the best setup, and in closing-4 that
+# round left one repeater (wire20479) on 352 fF against the cells' 300 fF.
+# Its repair came in the next round, which lost setup and was not kept.
+# This stage repairs slew, capacitance and fanout alone on the extracted
+# wires of the kept round, and routes only the nets that changed.
+# The procedures below repeat those of eco_route.tcl, which keeps its own
+# copy so that the rounds' stage hashes as it ran in closing-4.
+source flow/load.tcl
+source flow/tree.tcl
+source flow/esm_sampler/views.tcl
+
+read_db $build/5_4_eco_route.odb
+read_tree_constraints
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(SIGNAL_LAYER_RANGE) -clock $::env(CLOCK_LAYER_RANGE)
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extraction in a session of its own, as in the rounds (DRT-1010)
+proc read_routed_parasitics {name} {
+    set build $::env(BUILD_DIR)
+    write_db $build/${name}_extract.odb
+    set ::env(EXTRACT_DATABASE) $build/${name}_extract.odb
+    set ::env(EXTRACT_SPEF) $build/$name
+    exec openroad -no_init -no_splash -exit flow/esm_sampler/extract.tcl >@ stdout 2>@ stderr
+    file delete $build/${name}_extract.odb
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${name}_$corner.spef
+    }
+}
+
+proc layout_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        dict set state net [$net getName] [lsort $terms]
+    }
+    return $state
+}
+
+proc electrical_summary {stage} {
+    set reports $::env(BUILD_DIR)/reports
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+    set summary [open $reports/${stage}_electrical_summary.txt w]
+    puts $summary "max_slew_violations [sta::max_slew_violation_count]"
+    puts $summary "max_capacitance_violations [sta::max_capacitance_violation_count]"
+    puts $summary "max_fanout_violations [sta::max_fanout_violation_count]"
+    close $summary
+    report_timing_summary $stage
+}
+
+read_routed_parasitics 5_5_eco_electrical
+electrical_summary eco_electrical_before
+
+# Repair of the electrical limits alone
+remove_fillers
+global_route -start_incremental
+set before [layout_state]
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+repair_design
+
+# Placement of new and resized cells, the routed cells locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before inst $name] && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {[catch {detailed_placement} message]} {
+    puts "Placement with the routed cells locked stopped ($message), placed again with them free"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement -max_displacement $::env(ECO_PLACE_DISPLACEMENT)
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: new, resized or moved cells and changed pins
+set after [layout_state]
+set added 0
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [dict get $after inst $name]
+    if {![dict exists $before inst $name]} {
+        incr added
+    } elseif {[dict get $before inst $name] eq $now} {
+        continue
+    } elseif {[lindex [dict get $before inst $name] 0] ne [lindex $now 0]} {
+        incr resized
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before net $name] || [dict get $before net $name] ne [dict get $after net $name]} {
+        dict set changed $name $net
+    }
+}
+foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Electrical repair: $added cells added, $resized resized, [dict size $changed] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/eco_electrical_congestion.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+set route_options [list -output_drc $reports/eco_electrical_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_options
+
+set antenna_round 0
+while {[check_antennas -report_file $reports/eco_electrical_antennas.txt] && $antenna_round < $::env(ANTENNA_ROUTE_ROUNDS)} {
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_options
+    incr antenna_round
+}
+
+set markers 0
+set drc [open $reports/eco_electrical_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $drc
+
+read_routed_parasitics 5_5_eco_electrical
+electrical_summary eco_electrical_after
+set summary [open $reports/eco_electrical_summary.txt w]
+puts $summary "cells_added $added"
+puts $summary "cells_resized $resized"
+puts $summary "nets_rerouted [dict size $changed]"
+puts $summary "router_markers $markers"
+puts $summary "antenna_nets [check_antennas]"
+close $summary
+file delete {*}[glob -nocomplain $build/5_5_eco_electrical_*.spef]
+
+if {$markers > 0} {
+    error "the electrical repair left $markers router markers"
+}
+write_db $build/5_5_eco_electrical.odb
