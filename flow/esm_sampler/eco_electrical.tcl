@@ -1,9 +1,11 @@
-# Top ECO on the kept round: electrical limits on its routed wires
+# Top ECO on the kept round: capacitance limits on its routed wires
 # The ECO rounds keep the round with the best setup, and in closing-4 that
-# round left one repeater (wire20479) on 352 fF against the cells' 300 fF.
-# Its repair came in the next round, which lost setup and was not kept.
-# This stage repairs slew, capacitance and fanout alone on the extracted
-# wires of the kept round, and routes only the nets that changed.
+# round left one repeater (wire20479, sg13g2_buf_1) on 352 fF against the
+# cell's 300 fF. Its repair came in the next round, which lost setup and was
+# not kept. A repair_design here mended it but split a fanout net of the
+# SRAM address path behind a 1x buffer and lost 0.3 ns of setup, so this
+# stage only sizes up each driver over its capacitance limit and routes the
+# nets that changed.
 # The procedures below repeat those of eco_route.tcl, which keeps its own
 # copy so that the rounds' stage hashes as it ran in closing-4.
 source flow/load.tcl
@@ -58,12 +60,53 @@ proc electrical_summary {stage} {
 read_routed_parasitics 5_5_eco_electrical
 electrical_summary eco_electrical_before
 
-# Repair of the electrical limits alone
+# Drivers over their capacitance limit, sized up within their family
+proc over_capacitance {} {
+    set report $::env(BUILD_DIR)/reports/eco_electrical_capacitance.txt
+    report_check_types -max_capacitance -violators > $report
+    set source [open $report]
+    set drivers {}
+    set violations 0
+    foreach line [split [read $source] "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        incr violations
+        if {[regexp {^(\S+)/\S+\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+            lappend drivers $name
+        }
+    }
+    close $source
+    if {[llength $drivers] != $violations || ($violations == 0) != ([sta::max_capacitance_violation_count] == 0)} {
+        error "read [llength $drivers] drivers from $violations lines of $report, for [sta::max_capacitance_violation_count] violations"
+    }
+    return [lsort -unique $drivers]
+}
+
 remove_fillers
 global_route -start_incremental
 set before [layout_state]
-set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
-repair_design
+foreach name [over_capacitance] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no cell $name in the database"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_(\d+)$} $master -> family size]} {
+        error "$name: no drive strength in $master"
+    }
+    set larger "NULL"
+    foreach step {2 4 8 16} {
+        set larger [[ord::get_db] findMaster ${family}_[expr {$size * $step}]]
+        if {$larger ne "NULL"} break
+    }
+    if {$larger eq "NULL"} {
+        error "$name: no larger cell than $master"
+    }
+    $inst swapMaster $larger
+    puts "Sized up $name from $master to [$larger getName]"
+}
 
 # Placement of new and resized cells, the routed cells locked
 set locked {}
@@ -122,7 +165,7 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "Electrical repair: $added cells added, $resized resized, [dict size $changed] nets to route again"
+puts "Capacitance repair: $added cells added, $resized resized, [dict size $changed] nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/eco_electrical_congestion.rpt
 filler_placement $::env(FILL_CELLS)
