@@ -93,10 +93,11 @@ top-eco-route: top-eco
 	    "$(platform_settings) $(eco_route_settings) TOOL_VERSIONS" \
 	    $(OPENROAD) flow/esm_sampler/eco_route.tcl
 
-# Electrical limits on the kept round's routed wires, only changed nets
-# routed again
+# Capacitance and setup by sizing on the kept round's routed wires, only
+# the nets of resized cells routed again
+export ECO_SIZING_MARGIN = 0.05
 eco_electrical_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY SIGNAL_LAYER_RANGE CLOCK_LAYER_RANGE \
-    GLOBAL_ROUTE_ADJUSTMENTS CORNER_CAPACITANCE FREE_TEST_PORTS RCX_RULES REPAIR_MAX_SLEW ECO_PLACE_DISPLACEMENT \
+    GLOBAL_ROUTE_ADJUSTMENTS CORNER_CAPACITANCE FREE_TEST_PORTS RCX_RULES ECO_PLACE_DISPLACEMENT ECO_SIZING_MARGIN ECO_SETUP_PASSES \
     ANTENNA_CELL FILL_CELLS DETAILED_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS
 
 top-eco-electrical: top-eco-route

@@ -1,11 +1,14 @@
-# Top ECO on the kept round: capacitance limits on its routed wires
+# Top ECO on the kept round: capacitance and setup by sizing, on its routed
+# wires
 # The ECO rounds keep the round with the best setup, and in closing-4 that
 # round left one repeater (wire20479, sg13g2_buf_1) on 352 fF against the
-# cell's 300 fF. Its repair came in the next round, which lost setup and was
-# not kept. A repair_design here mended it but split a fanout net of the
-# SRAM address path behind a 1x buffer and lost 0.3 ns of setup, so this
-# stage only sizes up each driver over its capacitance limit and routes the
-# nets that changed.
+# cell's 300 fF, and setup at -0.100 ns with the kit's Liberty, which the
+# flat-timing check also reads. A repair_design here mended the load but
+# split a fanout net of the SRAM address path behind a 1x buffer and lost
+# 0.3 ns of setup. This stage only sizes cells: each driver over its
+# capacitance limit one step up, then the cells of the paths that miss
+# ECO_SIZING_MARGIN. No buffer is added or removed, and only the nets of
+# resized cells are routed again.
 # The procedures below repeat those of eco_route.tcl, which keeps its own
 # copy so that the rounds' stage hashes as it ran in closing-4.
 source flow/load.tcl
@@ -108,6 +111,11 @@ foreach name [over_capacitance] {
     puts "Sized up $name from $master to [$larger getName]"
 }
 
+# Setup by sizing alone
+repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp \
+    -skip_vt_swap -skip_crit_vt_swap
+
 # Placement of new and resized cells, the routed cells locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -165,7 +173,7 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "Capacitance repair: $added cells added, $resized resized, [dict size $changed] nets to route again"
+puts "Sizing: $added cells added, $resized resized, [dict size $changed] nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/eco_electrical_congestion.rpt
 filler_placement $::env(FILL_CELLS)
