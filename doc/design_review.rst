@@ -414,3 +414,65 @@ snapshot reads, a request while busy and either reset during an access.
        no longer move with the netlist. A change of outline or tile channel
        must update the split.
      - tree stage of the closing run
+
+Fifth review: SRAM clock pins in the balance
+--------------------------------------------
+
+This review covers commit 8207c21, which makes the SRAM clock copies beside a
+regional tap loads of the tap's delay buffers. It was made while closing-4
+was being built, by reading the tree and ECO scripts against the
+specification and replaying the new balance on closing-3's database of the
+gate stage. The replay gave closing-4's tree-stage figures exactly, the two
+snapshot pins at 2.629 and 2.574 ns against registers at 2.330 to 2.623 ns.
+Every SRAM pin of the netlist then ends within -0.028 to +0.010 ns of the
+register it was hung beside, no other cell stands on a tap's input net, and
+the ECO's second balance finds the copies again on the delayed net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 26
+     - An SRAM port takes its clock beside the register of its bit 0 only.
+       For each snapshot SRAM that register is the only one on its tap,
+       while the other 63 read registers hang on another tap and the write
+       registers on front-end taps. At the tree stage the pin is 0.006 to
+       0.180 ns after the registers it talks to, and hold into
+       ``u_snapshot.g_sram[0]`` ``A_ADDR[3]`` reads -0.116 ns at the fast
+       corner before repair.
+     - low
+     - The port is to take its clock from the tap that holds most of its
+       registers. Not made, since closing-4 was being built; hold repair is
+       left to clear the address pins.
+     - hold in the slack check of the closing run
+   * - 27
+     - The tree stage's own clock report counts the top's registers and the
+       tile registers in the skew over the compute domain, not the SRAM
+       pins. closing-3's final stage read 0.413 ns where the flat check read
+       1.547 ns.
+     - low
+     - The report is to count the SRAM group as well. Not made, since the
+       flow's scripts stay as closing-4 ran them; the flat check judges the
+       target.
+     - flat-timing check
+   * - 28
+     - The ``flat_timing`` row of ``signoff/pending`` gave as the most likely
+       cause that the balance counts only flip-flops as a tap's sinks. The
+       SRAM macros read as sequential in the database, so they are counted;
+       the copy on the tap's input net was the cause.
+     - low
+     - The row follows closing-4.
+     - ``signoff/pending``
+   * - 29
+     - The balance finds the copies by the name that the tree stage gives
+       them (``*_clk_buffer``), so a change of that name would leave them out
+       again without an error.
+     - low
+     - None yet. The name is made and matched in the same stage's scripts;
+       a structural test (a load on the tap's input net whose output drives
+       SRAM clock pins alone) would not depend on it.
+     - flat-timing check
