@@ -413,3 +413,62 @@ utilization follows the specification's definition for each level.
      -
      -
      - :doc:`release-1.1`
+   * - closing-4 (top)
+     - ``esm_sampler``
+     - ``make signoff`` at commit 8207c21 from the tree stage, on
+       closing-3's synthesis, floorplan and placement: SIGNOFF FAIL on one
+       pin over its capacitance limit; flat skew 0.421 ns, flat setup
+       -0.100 ns, insertion 3.876 ns
+     - -0.100 (flow)
+     - -0.124 (flow)
+     - +0.061 (flow)
+     - 0
+     - 0
+     -
+     - :doc:`top-closure-3`
+   * - top-eco-electrical-1
+     - ``esm_sampler``
+     - stage 5_5 with repair_design at commit a965b7d on closing-4's kept
+       round, stopped after the stage
+     - -0.406
+     - -1.49
+     - +0.063
+     -
+     - 0
+     -
+     - :doc:`top-closure-3`
+   * - closing-5 (top)
+     - ``esm_sampler``
+     - ``make signoff`` at commit 7dccd47 on closing-4's kept round, stage
+       5_5 sizing the overloaded repeater: SIGNOFF PASS (30 checks); the
+       own checks were stopped once closing-6 had started
+     - +0.052
+     - 0
+     - +0.099
+     -
+     - 0
+     - 672,604
+     - :doc:`top-closure-3`
+   * - closing-6 (tile)
+     - ``esm_tile``
+     - ``make signoff`` at commit 453c617, closing-3's tile: SIGNOFF PASS
+       (28 checks)
+     - +0.229
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 275,555, 56.9%
+     - :doc:`top-closure-3`
+   * - closing-6 (top)
+     - ``esm_sampler``
+     - ``make signoff`` at commit 453c617 on closing-4's kept round, stage
+       5_5 sizing the overloaded repeater and the worst setup paths:
+       SIGNOFF PASS (30 checks)
+     - +0.180
+     - 0
+     - +0.099
+     -
+     - 0
+     - 672,609
+     - :doc:`top-closure-3`
