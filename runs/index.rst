@@ -472,3 +472,15 @@ utilization follows the specification's definition for each level.
      - 0
      - 672,609
      - :doc:`top-closure-3`
+   * - release-1.2
+     - both
+     - ``signoff run --release``: the top at commit 0198f64 (31 checks), the
+       tile at 453c617 (29 checks), on closing-6's outputs: SIGNOFF PASS;
+       ``make handoff`` passed with 11 views for each level
+     - +0.180
+     - 0
+     - +0.099
+     -
+     - 0
+     - 672,609
+     - :doc:`release-1.2`

@@ -152,6 +152,59 @@ other wire. The last version also sizes the cells of the paths that miss
 0.05 ns with the kit's Liberty, with every other move of the repair turned
 off.
 
+closing-5 and closing-6
+-----------------------
+
+Both ran ``make signoff`` in fresh clones, closing-5 at 7dccd47 and
+closing-6 at 453c617, each with a build folder that held closing-4's tile
+and top databases up to the kept ECO round. Their stages up to the rounds
+were current by their hashes, so each ran the new stage, the final stage,
+both sign-off runs, the own checks and the hand-off. closing-5 passed the
+sign-off command at both levels (top setup +0.052 ns, hold +0.099 ns), and
+was stopped once its top sign-off had ended, since closing-6 was then
+running on a better database.
+
+closing-6, from the tile's and the top's closing lines::
+
+    SIGNOFF PASS esm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS esm_sampler: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing-3
+     - closing-6
+   * - top setup, sign-off (slow)
+     - +0.202 ns
+     - +0.180 ns
+   * - top hold, sign-off (fast)
+     - +0.101 ns
+     - +0.099 ns
+   * - top setup, flow and flat check (kit Liberty)
+     - +0.105 and +0.023 ns
+     - +0.018 and +0.018 ns
+   * - flat hold (fast)
+     - +0.218 ns (slow figure)
+     - +0.060 ns
+   * - skew over the compute domain (slow)
+     - 1.547 ns
+     - 0.421 ns
+   * - insertion delay (slow)
+     - 3.739 ns
+     - 3.876 ns
+   * - cell area of the top
+     - 672,874 um2
+     - 672,609 um2
+
+The own checks of closing-6: the four-state runs of the RTL and of both
+final netlists, the scan shift through every chain, flat timing, the final
+layout (now with the scan chains traced through the routed repeaters), the
+summed IR drop (0.47%) and the idle power (7.5% at the typical and at the slow corner) passed. The insertion-delay check
+failed at 3.876 ns. ``signoff run --release`` passed at both levels, the
+tile at 453c617 (29 checks) and the top at 0198f64 (31 checks), where
+closing-6's recorded figures are committed (:doc:`release-1.2`).
+
 The scan chain item on the routed database
 ------------------------------------------
 
@@ -251,8 +304,8 @@ What is left open
 -----------------
 
 - The insertion delay (``insertion_delay`` in ``signoff/pending``). Four
-  runs have missed it, closing-4 and closing-6 by more than closing-3,
-  since their latest part came 0.12 ns later.
+  designs of the tree have missed it; closing-4 and closing-6 missed by
+  more than closing-3, since their latest part came 0.12 ns later.
 - The flow's own clock report leaves the SRAM pins out of its skew figure
   (design review case 27), and each SRAM port takes its clock beside its
   bit 0 register alone (case 26).

@@ -13,79 +13,81 @@ interleaved stream at lags 0 to 15. It is hardened in two levels: the top
 
 ![Routed top: SRAM rows north and south, the four tiles in one row, the front end at the west end](runs/images/esm_sampler_final.png)
 
-The closing run of `make signoff` (closing-3, commit 4209c9d, from a clean
-clone with an empty build folder) gives:
+The last closing run (closing-6, commit 453c617) ran `make signoff` in a
+fresh clone whose build folder held closing-4's tile and top up to the
+kept ECO round, whose inputs hash as at 453c617. closing-4 had run the top
+from its clock tree stage at 8207c21 on closing-3's synthesis, floorplan
+and placement, and closing-3 was the last run from an empty build folder
+(commit 4209c9d). closing-6 gives:
 
 - `esm_tile`: **SIGNOFF PASS**, 28 checks passed. Setup +0.229 ns, hold
   +0.110 ns.
-- `esm_sampler`: setup and hold are met at every corner and mode (setup
-  +0.202 ns at the slow corner, hold +0.101 ns at the fast corner), and
-  every check of the sign-off command passes except one item of the slack
-  check, which failed because `signoff/pending` still listed the top's
-  setup as open. Commit 70ac3c1 removes that row and changes nothing else,
-  and the sign-off command was run again on it, in a clone of 70ac3c1 on
-  closing-3's outputs (closing-3-top-2): **SIGNOFF PASS**, 30 checks
-  passed.
+- `esm_sampler`: **SIGNOFF PASS**, 30 checks passed. Setup +0.180 ns at
+  the slow corner, hold +0.099 ns at the fast corner.
 - The project's own checks: the four-state runs, the scan shift through
-  every chain, the final layout checks, the summed IR drop and the idle
-  power pass. Flat timing meets setup and hold at every tile boundary, but
-  fails on the clock skew over the compute domain (1.547 ns, one snapshot
-  SRAM clock pin early), and the clock insertion delay is over its budget
-  (3.739 ns against 3.0 ns).
+  every chain, flat timing (setup +0.018 ns, hold +0.060 ns, skew 0.421 ns
+  over the compute domain), the final layout checks, the summed IR drop
+  and the idle power pass. The clock insertion delay is over its budget
+  (3.876 ns against 3.0 ns).
 
-The design is therefore **not signed off**: the sign-off command passes at
-both levels, and two of the specification's targets stand open.
+The sign-off command passes at both levels, and every target of the
+specification is met but one: the clock insertion delay. The design is
+therefore **not signed off** against every target.
 
-Release 1.1 is commit 70ac3c1, with these verdicts and the two open
-targets listed (runs/release-1.1.rst). The open items stand
-in `signoff/pending` and in the table below. runs/top-closure-2.rst gives
-each class of miss since closing-1, its cause, the fix and the runs that
-judged it, and runs/top-closure-1.rst the classes before.
+Release 1.2 is commit 0198f64, on the flow inputs of closing-6. The
+sign-off command's release bars pass at both levels (`--release`: the top
+at 0198f64, the tile at 453c617 with the same tile files), and the open
+target is listed (runs/release-1.2.rst). The open item stands in
+`signoff/pending` and in the table below.
+
+runs/top-closure-3.rst gives the cause of closing-3's skew, its fix and
+the runs that followed, runs/top-closure-2.rst the classes of miss after
+closing-1, and runs/top-closure-1.rst the classes before.
 
 The RTL of both levels was frozen at commit faa0cbb (runs/rtl-freeze.rst).
 The changes after it are listed there, each with its reason in its commit.
 
 ## Targets and results
 
-Figures come from the closing run (closing-3, commit 4209c9d) unless the
-last column names another run. closing-3-top-2 is the top's sign-off run
-again on closing-3's outputs at commit 70ac3c1. The earlier runs named here
-and in the open items stand on these commits: closing-1 on 4aceb98 and
-top-signoff-1 on 7f237a5. Timing is at the slow corner
-(1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV, 225 ps
-setup and 50 ps hold uncertainty, on extracted parasitics.
+Figures come from the last closing run (closing-6, commit 453c617) unless
+the last column names another run. Figures of the tile's own layout and
+synthesis come from closing-3 (commit 4209c9d), whose tile every later run
+reused unchanged. The earlier runs named in the open items stand on these
+commits: closing-1 on 4aceb98, top-signoff-1 on 7f237a5 and closing-4 on
+8207c21. Timing is at the slow corner (1.08 V, 125 C) for setup and the
+fast corner for hold, with 5% OCV, 225 ps setup and 50 ps hold uncertainty,
+on extracted parasitics.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 7.518 ns (133 MHz) | setup slack +0.229 ns, hold +0.110 ns | closing-3 |
-| compute clock, top | 7.518 ns (133 MHz) | setup slack +0.202 ns, hold +0.101 ns, every corner and mode met | closing-3 |
-| flat timing across tile boundaries | setup and hold met | setup +0.023 ns, hold +0.218 ns; every tile boundary met in both modes | closing-3, flat-timing |
-| clock skew across the compute domain, tile registers and SRAM pins included | at most 0.6 ns | **1.547 ns** slow, set by one snapshot SRAM clock pin at 2.192 ns; the registers of both levels span 3.329 to 3.739 ns (0.410 ns) | closing-3, flat-timing |
-| clock insertion delay (budget for the chip) | at most 3.0 ns | **3.739 ns** at the slow corner at most (u_tile1 registers), top registers 3.354 to 3.729 ns, SRAM pins up to 3.687 ns; 1.748 ns fast | closing-3, insertion-delay |
-| sustained sample rate | at least 1064 MS/s | 1064.1 MS/s | closing-3, bench |
-| latency, ADC input to corrected output | at most 5 cycles | 5 cycles | closing-3, bench |
+| compute clock, tile | 7.518 ns (133 MHz) | setup slack +0.229 ns, hold +0.110 ns | closing-6 |
+| compute clock, top | 7.518 ns (133 MHz) | setup slack +0.180 ns, hold +0.099 ns, every corner and mode met | closing-6 |
+| flat timing across tile boundaries | setup and hold met | setup +0.018 ns, hold +0.185 ns slow and +0.060 ns fast; every tile boundary met in both modes | closing-6, flat-timing |
+| clock skew across the compute domain, tile registers and SRAM pins included | at most 0.6 ns | 0.421 ns slow (registers of both levels and SRAM pins 3.455 to 3.876 ns), 0.179 ns fast | closing-6, flat-timing |
+| clock insertion delay (budget for the chip) | at most 3.0 ns | **3.876 ns** at the slow corner at most (u_tile3 registers), top registers 3.542 to 3.857 ns, SRAM pins 3.579 to 3.838 ns; 1.836 ns fast | closing-6, insertion-delay |
+| sustained sample rate | at least 1064 MS/s | 1064.1 MS/s | closing-6, bench |
+| latency, ADC input to corrected output | at most 5 cycles | 5 cycles | closing-6, bench |
 | outline | top at most 4,892,700 um2, tile at most 496,300 um2 | top 3,829.44 x 1,277.64 um (4,892,646 um2), tile 680.16 x 729.54 um (496,204 um2) | closing-3 |
 | tile utilization | 52% | 56.9% routed with the tree and repair | closing-3 |
-| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 51.9% at the floorplan, 59.2% routed with the tree, repair and ECO (672,874 um2 of cells) | closing-3 |
-| channels between tiles | at most 20 um | 10.08 um | closing-3, final-layout |
-| tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-3, final-layout |
-| TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-3, final-layout |
+| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 51.9% at the floorplan, 59.2% routed with the tree, repair and ECO (672,609 um2 of cells) | closing-3 (floorplan), closing-6 |
+| channels between tiles | at most 20 um | 10.08 um | closing-6, final-layout |
+| tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-6, final-layout |
+| TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-6, final-layout |
 | planned cells | tile 17,000, top 14,000 | tile 16,721 synthesized; top 35,899 synthesized (buffers and ties included) | closing-3 |
-| DRC and LVS | clean | tile and top clean | closing-3 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 90.9% (coverage, closing-1), mutants 93% and 90% (90% and 85% by its own bench alone, the figures a release counts); top 100% and 99.0% (coverage, closing-1), mutants 93% and 85% | closing-3 (mutants) |
-| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all | closing-3, ir-drop |
-| idle power, standard cells | at most 15% of full load | 7.6% at the typical corner (13.44 mW against 177.92 mW), 7.5% at the slow corner (10.88 mW against 145.86 mW) | closing-3, idle-power |
+| DRC and LVS | clean | tile and top clean | closing-6 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 90.9% (90.9% by its own bench alone), mutants 93% and 90% (90% and 85% by its own bench alone, the figures a release counts); top 100% and 98.3%, mutants 93% and 85% | closing-6 |
+| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all | closing-6, ir-drop |
+| idle power, standard cells | at most 15% of full load | 7.5% at the typical corner (13.42 mW against 177.92 mW), 7.5% at the slow corner (10.87 mW against 145.85 mW) | closing-6, idle-power |
 
 ## Open items
 
-Each row of `signoff/pending`, as it stands at the last commit. Both are
-targets that the project's own checks measure; every check of the sign-off
+The one row of `signoff/pending`, as it stands at the last commit. It is a
+target that the project's own checks measure; every check of the sign-off
 command passes at both levels.
 
 | key | reason |
 |---|---|
-| `flat_timing` | closing-3: setup +0.023 ns and hold +0.218 ns flat at the slow corner, every tile boundary met in both modes; clock skew 1.547 ns over the compute domain against 0.6 ns, set by one SRAM clock pin, u_snapshot.g_sram[0].u_sram.u_macro/A_CLK at 2.192 ns, while the registers of both levels span 3.329 to 3.739 ns. The balance counts only flip-flops as the sinks of a tap (the tree scripts' direct_registers), so a tap that drives SRAM clock pins alone is most likely left out; the tap of this pin was not looked up on the database. Attempts: one tree for all parts (closing-1, 0.748 ns), each tile its own part (closing-3) |
-| `insertion_delay` | closing-3: the clock reaches u_tile1's registers 3.739 ns after the clk pin at the slow corner (top registers 3.354 to 3.729 ns, SRAM pins up to 3.687 ns) against the specification's 3.0 ns budget for the chip. The balance raises every part to the latest, set by a front-end gate's tap (3.302 ns on the first extraction); the tile pins arrive at 2.14 to 2.22 ns and the tiles add 1.13 ns. Attempts: stock tree (top-signoff-1, 4.63 ns), own trunk and regional taps (closing-1, 3.938 ns), each tile its own part and inferred gates moved before their taps (closing-3, 3.739 ns) |
+| `insertion_delay` | closing-6: the clock reaches u_tile3's registers 3.876 ns after the clk pin at the slow corner (top registers 3.542 to 3.857 ns, SRAM pins 3.579 to 3.838 ns) against the specification's 3.0 ns budget for the chip. The balance raises every part to the latest, a front-end tap at 3.409 ns on the ECO's first extraction; on closing-3's latest path the west trunk takes 0.71 ns, the balance delay 0.50 ns, the tile gate and trunk 0.87 ns and the tile's own nine-level tree 1.24 ns. Attempts: stock tree (top-signoff-1, 4.63 ns), own trunk and regional taps (closing-1, 3.938 ns), each tile its own part and inferred gates moved before their taps (closing-3, 3.739 ns), SRAM copies in the balance (closing-4 and closing-6, 3.876 ns). Left: a shallower tile tree and a shorter path to the latest top part |
 
 ## Layout of the repository
 
