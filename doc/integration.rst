@@ -10,15 +10,13 @@ what the chip needs to place, clock, power and test it. The ports and their
 behaviour are given in *Mallorca-ESM sampler interface*, and the design and
 its budgets in *Mallorca-ESM sampler specification*.
 
-The block is not signed off. The sign-off command passes at both levels,
-the tile in the closing run closing-3 and the top when the command was run
-again on closing-3's outputs (closing-3-top-2), after closing-3 itself had
-failed the top only on a stale row of ``signoff/pending``. Two targets that
-the project's own checks measure stay open, the skew across the compute
-domain (1.547 ns against 0.6 ns, flat-timing) and the insertion delay (see
-Clock insertion delay). The measured figures below come from closing-3 and
-its build unless a figure names another run. The README lists the open
-misses.
+The block is not signed off. In the closing run closing-6 the sign-off
+command gave SIGNOFF PASS at both levels, the tile and the top. Two targets
+that the project's own checks measure were open in closing-3, the skew
+across the compute domain (1.547 ns against 0.6 ns, flat-timing) and the
+insertion delay (see Clock insertion delay). The measured figures below come
+from closing-6 and its build unless a figure names another run. The README
+lists the open misses.
 
 Hand-off views
 --------------
@@ -304,7 +302,7 @@ margins.
 
 The specification shares the 3% static drop per rail as 1.0% in the tile
 and 2.0% in the top, because the drops of the two levels add. The sign-off
-runs of closing-3 measured these drops at the typical corner:
+runs of closing-6 measured these drops at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +328,7 @@ to the straps, and along them where it feeds them only at their ends, is
 outside the block's share and was not analysed.
 
 Under the sustained workload the block draws 211.2 mW at the typical
-corner, by the power check of closing-3's sign-off run of the top, in which
+corner, by the power check of closing-6's sign-off run of the top, in which
 each tile counts with the 26.69 mW of its own run. The idle-power check of
 closing-3 compares the standard cells' power at idle (sample valid low,
 configuration clock running) with their power under the workload, both
@@ -392,4 +390,4 @@ Figures that rest on models
   the standard cells' fast view is at -40 C.
 - DRC and LVS of the top took the tiles and SRAMs as black boxes. The tile
   was checked in its own run, and the merged GDS was not checked as a whole.
-  DRC of closing-3 did not check density at either level.
+  DRC of closing-6 did not check density at either level.
