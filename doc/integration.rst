@@ -11,12 +11,12 @@ behaviour are given in *Mallorca-ESM sampler interface*, and the design and
 its budgets in *Mallorca-ESM sampler specification*.
 
 The block is not signed off. In the closing run closing-6 the sign-off
-command gave SIGNOFF PASS at both levels, the tile and the top. Two targets
-that the project's own checks measure were open in closing-3, the skew
-across the compute domain (1.547 ns against 0.6 ns, flat-timing) and the
-insertion delay (see Clock insertion delay). The measured figures below come
-from closing-6 and its build unless a figure names another run. The README
-lists the open misses.
+command gave SIGNOFF PASS at both levels, the tile and the top. Of the
+project's own checks in the same run, the four-state runs (xcheck), scan-sim,
+flat-timing (the skew across the compute domain included), final-layout and
+ir-drop passed, and insertion-delay failed (see Clock insertion delay).
+The measured figures below come from closing-6 and its build unless a
+figure names another run. The README lists the open misses.
 
 Hand-off views
 --------------
@@ -97,7 +97,7 @@ Clock insertion delay
 
 The clock reaches the block's registers long after the ``clk`` pin. The
 table gives the late arrival after an edge at the pin, from the project's
-insertion-delay check in closing-3, each corner timed alone on the final
+insertion-delay check in closing-6, each corner timed alone on the final
 netlists and extracted parasitics of both levels.
 
 .. list-table::
@@ -107,27 +107,38 @@ netlists and extracted parasitics of both levels.
      - slow corner
      - fast corner
    * - top's ``clk`` registers
-     - 3.354 to 3.729 ns, mean 3.544 ns
-     - 1.520 to 1.694 ns, mean 1.625 ns
+     - 3.542 to 3.857 ns, mean 3.701 ns
+     - 1.658 to 1.830 ns, mean 1.731 ns
    * - SRAM clock pins
-     - 2.192 to 3.687 ns, mean 3.411 ns
-     - 1.044 to 1.680 ns, mean 1.555 ns
+     - 3.579 to 3.838 ns, mean 3.706 ns
+     - 1.670 to 1.773 ns, mean 1.722 ns
    * - tile registers
-     - 3.329 to 3.739 ns, mean 3.569 ns
-     - 1.566 to 1.748 ns, mean 1.668 ns
+     - 3.455 to 3.876 ns, mean 3.717 ns
+     - 1.657 to 1.836 ns, mean 1.763 ns
 
-The latest are the registers of ``u_tile1``, whose mean arrival is 0.04 to
-0.09 ns after the other tiles' at the slow corner (3.614 ns against 3.525
-to 3.576 ns) and 0.02 to 0.05 ns after them at the fast corner. The latest
-single register is also in ``u_tile1``, at 3.739 and 1.748 ns. The earliest
-pin is the clock pin of the first snapshot SRAM
-(``u_snapshot.g_sram[0]``), at 2.192 and 1.044 ns, and it sets the skew
-that the flat-timing check failed on.
+At the slow corner the latest are the registers of ``u_tile3``, with a
+mean arrival of 3.751 ns and the latest single register at 3.876 ns. At
+the fast corner they are those of ``u_tile0``, with a mean of 1.783 ns and
+the latest register at 1.836 ns. The earliest sink is a register of
+``u_tile2`` (``win_out[61]_reg``), at 3.455 and 1.657 ns, and the mean
+arrival in ``u_tile2`` is 0.08 to 0.10 ns before the other tiles' at the
+slow corner (3.651 ns against 3.731 to 3.751 ns) and 0.02 to 0.04 ns before
+them at the fast corner. The SRAM clock pins now lie within the registers'
+range at both corners.
+
+In closing-3 the earliest sinks were the clock pins of the two snapshot
+SRAMs, the first at 2.192 and 1.044 ns, because the balance had left them
+ahead of the delay buffers of their taps. They set a skew of 1.547 ns at
+the slow corner, over the specification's 0.6 ns. Since closing-4 those
+pins are driven from behind the delay buffers. The flat-timing check of
+closing-6 gives a skew of 0.421 ns at the slow corner and 0.179 ns at the
+fast corner, in both modes, over 9412 registers (5384 of them in the
+tiles) and the 18 SRAM clock pins, so the skew target is met.
 
 The chip's tree must account for the mean arrival at the top's registers.
-At the slow corner the latest arrival, 3.739 ns, is over the
+At the slow corner the latest arrival, 3.876 ns, is over the
 specification's insertion-delay budget of 3.0 ns, so the check failed in
-closing-3 and the miss stays open. The port budgets count from that mean
+closing-6 and the miss stays open. The port budgets count from that mean
 arrival (see Port budgets), so the converters' and the conditioner's
 registers see the budgets as stated only when their own clock arrives at
 the same time. A chip tree that clocks them at the ``clk`` pin's arrival
@@ -247,8 +258,10 @@ tester must hold ``rst_n`` and ``cfg_rst_n`` high while it shifts. In
 functional operation ``test_mode`` and ``scan_enable`` are tied to 0.
 
 There are eight chains from ``scan_in[c]`` to ``scan_out[c]``. The interface
-(section Scan) gives how the tiles' chains are strung into them. The chain
-report of the top's placement in closing-3 gives these lengths:
+(section Scan) gives how the tiles' chains are strung into them. Closing-6
+took the top's synthesis, floorplan and placement over from closing-3,
+whose inputs were the same, and the chain report of that placement gives
+these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -270,16 +283,18 @@ Loading every chain thus takes as many shift cycles as the longest chain
 holds, 1345 cycles or 53.80 us at 25 MHz. The scan shift SDC leaves the
 tester 40% of each clock period on either side of the scan pins. The shift
 mode was simulated through every chain of both levels on the final
-netlists (scan-sim in closing-3). It passed on the top's eight chains of up
+netlists (scan-sim in closing-6). It passed on the top's eight chains of up
 to 1345 flip-flops and the tile's four chains of up to 337, with 96 bits
 through each chain after its length. Capture with ``scan_enable`` at 0 and
 ``test_mode`` at 1 has no constraints of its own and was not timed.
 
-Note that the final-layout check of closing-3 also ran the floorplan's
-chain trace on the top's final database, where it is not judged (CI judges
-it on the placed design). There it reported every chain broken after 1 to
-143 flip-flops from its ``scan_in`` pin and 3858 flip-flops on no chain,
-which disagrees with the simulation above. The cause was not looked into.
+The final-layout check also traces the chains on the top's final
+database. In closing-6 it passed, with no chain broken and no flip-flop off
+a chain, and it found the same top flip-flops and tile chains in each chain
+as the chain report (671 flip-flops and two tile chains in chain 0, for
+example). In closing-3 the same trace, which was not judged then, had
+reported every chain broken, because it did not yet follow the hold delay
+cells between the flip-flops and the buffers of the scan enable tree.
 
 Power
 -----
@@ -320,7 +335,7 @@ runs of closing-6 measured these drops at the typical corner:
      - 0.30% (3.62 mV)
      - 2.0%
 
-The project's ir-drop check of closing-3 adds the two levels' figures,
+The project's ir-drop check of closing-6 adds the two levels' figures,
 0.11% and 0.36%, to 0.47% in all against the specification's 3%. Each
 level's figure feeds the supply over the whole length of its pins, the
 top's TopMetal2 straps and the tiles' Metal5 straps. The chip's own drop up
@@ -361,8 +376,8 @@ TopMetal2 spacing
 The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one of them is
 wider than 5 um and they run side by side for over 50 um. The block's own
 TopMetal2 shapes are the 33 supply straps, 2.2 um wide in the hand-off LEF
-of closing-3, and the final-layout check of closing-3 found none wider than
-5 um. The rule therefore binds only where the chip runs a TopMetal2 line
+of closing-3, and the final-layout check of closing-6 found none wider than
+5 um and none closer than 5 um to another over 50 um. The rule therefore binds only where the chip runs a TopMetal2 line
 wider than 5 um beside one of them. Such a line must keep 5 um from every
 strap it runs beside. Outside the outline this always holds along the north and south
 edges, since the outermost straps lie 27.62 um inside the south edge and
@@ -375,7 +390,7 @@ Figures that rest on models
 ---------------------------
 
 - The top's own timing and its timing views take the tile as its own
-  Liberty model. The flat-timing and insertion-delay checks of closing-3,
+  Liberty model. The flat-timing and insertion-delay checks of closing-6,
   and with them the skew and insertion figures here, time the tiles on
   their netlists and parasitics instead.
 - The hand-off Liberty of the top is itself a model written from the routed
