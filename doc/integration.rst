@@ -72,7 +72,7 @@ puts their pins on those edges. The LEF blocks every layer from Metal1 to
 TopMetal2 over the whole outline, so the chip routes nothing across the
 block.
 
-The table below is generated from the hand-off LEF of closing-3.
+The table below is generated from the hand-off LEF of closing-6.
 
 .. include:: esm_sampler_pins.inc
 
@@ -146,13 +146,14 @@ instead loses the insertion delay from the converter side's hold and the
 conditioner side's setup.
 
 Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk`` in the hand-off Liberty of closing-3 do not span the arrivals
-above. For a rising edge they are 2.00 and 3.52 ns at the slow corner and
-0.95 and 1.08 ns at the fast corner (1.96 and 2.08 ns, 0.93 and 1.03 ns for
-a falling edge). The minimum lies 1.3 ns before the earliest register at
-the slow corner, and at the fast corner the maximum lies 0.67 ns before the
-latest register. A clock tree tool that balances the block by those
-attributes must be given the figures above instead. The Liberty's timing
+``clk`` in the hand-off Liberty of closing-6 do not span the arrivals
+above. For a rising edge they are 2.21 and 3.64 ns at the slow corner and
+1.52 and 1.73 ns at the fast corner. For a falling edge they are 3.08 and
+2.20 ns, and 1.43 and 1.11 ns, so there the minimum is the larger figure.
+At the slow corner the rising minimum lies 1.25 ns before the earliest
+register and the maximum 0.23 ns before the latest. At the fast corner they
+lie 0.14 and 0.10 ns before them. A clock tree tool that balances the block
+by those attributes must be given the figures above instead. The Liberty's timing
 arcs are timed through the whole tree to the registers.
 
 Port budgets
@@ -162,7 +163,7 @@ Each budget is the specification's, set in the SDC as a delay outside the
 block. It counts from the mean clock arrival at the block's registers, which
 the SDC marks by ``-reference_pin`` on one register's clock pin near that
 mean. The last column shows what the chip sees at the pins, from the
-timing arcs of the hand-off Liberty of closing-3, after an edge at the
+timing arcs of the hand-off Liberty of closing-6, after an edge at the
 clock pin and into 23.4 fF.
 
 .. list-table::
@@ -175,24 +176,24 @@ clock pin and into 23.4 fF.
    * - ``adc_data``, ``adc_valid``
      - 3.0 ns input delay on ``clk``, 0 ns minimum
      - a ``sg13g2_buf_4`` driver
-     - settled by 1.69 and 0.88 ns after the edge, held until 2.50 and 1.20 ns
+     - settled by 1.69 and 0.93 ns after the edge, held until 2.43 and 1.24 ns
        after it
    * - ``adc_trim``
      - 3.4 ns output delay on ``clk``, 0 ns minimum
      - 10 fF of load
-     - changes 3.92 to 4.44 ns and 1.79 to 1.98 ns after the edge
+     - changes 4.13 to 4.65 ns and 1.90 to 2.09 ns after the edge
    * - ``cs_data``, ``cs_valid``
      - 3.75 ns output delay on ``clk``, 0 ns minimum
      - 20 fF of load
-     - changes 3.68 to 6.13 ns and 1.75 to 2.61 ns after the edge
+     - changes 3.99 to 6.14 ns and 1.93 to 2.67 ns after the edge
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 10 ns input delay on ``cfg_clk``, 0 ns minimum
      - a ``sg13g2_buf_4`` driver
-     - setup at most 0.97 and 0.31 ns, hold at most 0.11 and 0.07 ns
+     - setup at most 0.97 and 0.31 ns, hold at most 0.09 and 0.07 ns
    * - ``cfg_ack``, ``cfg_rdata``
      - 10 ns output delay on ``cfg_clk``, 0 ns minimum
      - 10 fF of load
-     - changes 1.41 to 1.63 ns and 0.60 to 0.69 ns after the edge
+     - changes 1.39 to 1.64 ns and 0.59 to 0.69 ns after the edge
    * - ``clk``, ``cfg_clk``
      -
      - a ``sg13g2_buf_8`` driver
@@ -203,12 +204,12 @@ clock pin and into 23.4 fF.
      -
 
 The hand-off Liberty also gives the load that each input puts on the chip's
-driver. At the slow corner it is 3 to 25 fF on ``adc_data`` and 32 fF on
-``adc_valid``, 20 fF on ``clk`` and 55 fF on ``cfg_clk``, and up to
-0.105 pF on the register port's inputs (``cfg_wdata``). The scan inputs take
-the most, up to 0.19 pF on ``scan_in``, while ``test_mode`` takes 33 fF and
-``scan_enable`` 23 fF. The reset pins take 6 fF (``rst_n``) and 44 fF
-(``cfg_rst_n``).
+driver. At the slow corner of closing-6 it is 3 to 21 fF on ``adc_data``
+and 31 fF on ``adc_valid``, 20 fF on ``clk`` and 53 fF on ``cfg_clk``, and
+up to 0.114 pF on the register port's inputs (``cfg_wdata``). The scan
+inputs take the most, up to 0.22 pF on ``scan_in``, while ``test_mode``
+takes 33 fF and ``scan_enable`` 23 fF. The reset pins take 6 fF (``rst_n``)
+and 40 fF (``cfg_rst_n``).
 
 The minimum delay of 0 ns means that the chip's path to or from a port may
 be as short as it likes, as long as the clocks at both ends arrive together.
@@ -376,7 +377,7 @@ TopMetal2 spacing
 The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one of them is
 wider than 5 um and they run side by side for over 50 um. The block's own
 TopMetal2 shapes are the 33 supply straps, 2.2 um wide in the hand-off LEF
-of closing-3, and the final-layout check of closing-6 found none wider than
+of closing-6, and the final-layout check of closing-6 found none wider than
 5 um and none closer than 5 um to another over 50 um. The rule therefore binds only where the chip runs a TopMetal2 line
 wider than 5 um beside one of them. Such a line must keep 5 um from every
 strap it runs beside. Outside the outline this always holds along the north and south
