@@ -13,8 +13,9 @@ its budgets in *Mallorca-ESM sampler specification*.
 The block is not signed off. In the closing run closing-6 the sign-off
 command gave SIGNOFF PASS at both levels, the tile and the top. Of the
 project's own checks in the same run, the four-state runs (xcheck), scan-sim,
-flat-timing (the skew across the compute domain included), final-layout and
-ir-drop passed, and insertion-delay failed (see Clock insertion delay).
+flat-timing (the skew across the compute domain included), final-layout,
+ir-drop and idle-power at the typical corner passed, and insertion-delay
+failed (see Clock insertion delay).
 The measured figures below come from closing-6 and its build unless a
 figure names another run. The README lists the open misses.
 
@@ -346,7 +347,7 @@ outside the block's share and was not analysed.
 Under the sustained workload the block draws 211.2 mW at the typical
 corner, by the power check of closing-6's sign-off run of the top, in which
 each tile counts with the 26.69 mW of its own run. The idle-power check of
-closing-3 compares the standard cells' power at idle (sample valid low,
+closing-6 compares the standard cells' power at idle (sample valid low,
 configuration clock running) with their power under the workload, both
 from the bench on the final netlists:
 
@@ -358,18 +359,25 @@ from the bench on the final netlists:
      - workload
      - ratio
    * - typical
-     - 13.44 mW
+     - 13.42 mW
      - 177.92 mW
-     - 7.6%
-   * - slow
+     - 7.5%
+   * - slow, closing-3 (closing-6 had not finished this corner)
      - 10.88 mW
      - 145.86 mW
      - 7.5%
 
 The specification allows 15%. The same check puts the standard cells and
-SRAMs together at 230.49 mW under the workload at the typical corner. It
-takes its activity from its own run of the bench and not from the sign-off
-run, and the two totals were not reconciled.
+SRAMs together at 230.48 mW under the workload at the typical corner, more
+than the sign-off command's 211.2 mW. In closing-3 the two totals were
+230.49 and 211.2 mW, and we split the difference three ways. The sign-off
+check averages the activity over the whole bench run (89,253.7 ns, start-up
+and final reset included), while the idle-power check divides by its
+workload window (5,683.6 to 89,103.3 ns), a ratio of 1.070. The two checks
+also read different revisions of the kit's cell Liberty (3.6 mW of
+switching power), and the sign-off check counts every tile with the
+activity of tile 0, while in the flat run tiles 1 to 3 draw 0.5 to 0.8 mW
+more. The run record of closing-3 holds this split.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
