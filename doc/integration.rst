@@ -14,7 +14,7 @@ The block is not signed off. In the closing run closing-6 the sign-off
 command gave SIGNOFF PASS at both levels, the tile and the top. Of the
 project's own checks in the same run, the four-state runs (xcheck), scan-sim,
 flat-timing (the skew across the compute domain included), final-layout,
-ir-drop and idle-power at the typical corner passed, and insertion-delay
+ir-drop and idle-power passed, and insertion-delay
 failed (see Clock insertion delay).
 The measured figures below come from closing-6 and its build unless a
 figure names another run. The README lists the open misses.
@@ -362,9 +362,9 @@ from the bench on the final netlists:
      - 13.42 mW
      - 177.92 mW
      - 7.5%
-   * - slow, closing-3 (closing-6 had not finished this corner)
-     - 10.88 mW
-     - 145.86 mW
+   * - slow
+     - 10.87 mW
+     - 145.85 mW
      - 7.5%
 
 The specification allows 15%. The same check puts the standard cells and
@@ -377,7 +377,7 @@ workload window (5,683.6 to 89,103.3 ns), a ratio of 1.070. The two checks
 also read different revisions of the kit's cell Liberty (3.6 mW of
 switching power), and the sign-off check counts every tile with the
 activity of tile 0, while in the flat run tiles 1 to 3 draw 0.5 to 0.8 mW
-more. The run record of closing-3 holds this split.
+more. The run record *top-closure-3* holds this split.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
