@@ -10,15 +10,14 @@ what the chip needs to place, clock, power and test it. The ports and their
 behaviour are given in *Mallorca-ESM sampler interface*, and the design and
 its budgets in *Mallorca-ESM sampler specification*.
 
-The block is not signed off. The sign-off command passes at both levels,
-the tile in the closing run closing-3 and the top when the command was run
-again on closing-3's outputs (closing-3-top-2), after closing-3 itself had
-failed the top only on a stale row of ``signoff/pending``. Two targets that
-the project's own checks measure stay open, the skew across the compute
-domain (1.547 ns against 0.6 ns, flat-timing) and the insertion delay (see
-Clock insertion delay). The measured figures below come from closing-3 and
-its build unless a figure names another run. The README lists the open
-misses.
+The block is not signed off. In the closing run closing-6 the sign-off
+command gave SIGNOFF PASS at both levels, the tile and the top. Of the
+project's own checks in the same run, the four-state runs (xcheck), scan-sim,
+flat-timing (the skew across the compute domain included), final-layout,
+ir-drop and idle-power passed, and insertion-delay
+failed (see Clock insertion delay).
+The measured figures below come from closing-6 and its build unless a
+figure names another run. The README lists the open misses.
 
 Hand-off views
 --------------
@@ -74,7 +73,7 @@ puts their pins on those edges. The LEF blocks every layer from Metal1 to
 TopMetal2 over the whole outline, so the chip routes nothing across the
 block.
 
-The table below is generated from the hand-off LEF of closing-3.
+The table below is generated from the hand-off LEF of closing-6.
 
 .. include:: esm_sampler_pins.inc
 
@@ -99,7 +98,7 @@ Clock insertion delay
 
 The clock reaches the block's registers long after the ``clk`` pin. The
 table gives the late arrival after an edge at the pin, from the project's
-insertion-delay check in closing-3, each corner timed alone on the final
+insertion-delay check in closing-6, each corner timed alone on the final
 netlists and extracted parasitics of both levels.
 
 .. list-table::
@@ -109,27 +108,38 @@ netlists and extracted parasitics of both levels.
      - slow corner
      - fast corner
    * - top's ``clk`` registers
-     - 3.354 to 3.729 ns, mean 3.544 ns
-     - 1.520 to 1.694 ns, mean 1.625 ns
+     - 3.542 to 3.857 ns, mean 3.701 ns
+     - 1.658 to 1.830 ns, mean 1.731 ns
    * - SRAM clock pins
-     - 2.192 to 3.687 ns, mean 3.411 ns
-     - 1.044 to 1.680 ns, mean 1.555 ns
+     - 3.579 to 3.838 ns, mean 3.706 ns
+     - 1.670 to 1.773 ns, mean 1.722 ns
    * - tile registers
-     - 3.329 to 3.739 ns, mean 3.569 ns
-     - 1.566 to 1.748 ns, mean 1.668 ns
+     - 3.455 to 3.876 ns, mean 3.717 ns
+     - 1.657 to 1.836 ns, mean 1.763 ns
 
-The latest are the registers of ``u_tile1``, whose mean arrival is 0.04 to
-0.09 ns after the other tiles' at the slow corner (3.614 ns against 3.525
-to 3.576 ns) and 0.02 to 0.05 ns after them at the fast corner. The latest
-single register is also in ``u_tile1``, at 3.739 and 1.748 ns. The earliest
-pin is the clock pin of the first snapshot SRAM
-(``u_snapshot.g_sram[0]``), at 2.192 and 1.044 ns, and it sets the skew
-that the flat-timing check failed on.
+At the slow corner the latest are the registers of ``u_tile3``, with a
+mean arrival of 3.751 ns and the latest single register at 3.876 ns. At
+the fast corner they are those of ``u_tile0``, with a mean of 1.783 ns and
+the latest register at 1.836 ns. The earliest sink is a register of
+``u_tile2`` (``win_out[61]_reg``), at 3.455 and 1.657 ns, and the mean
+arrival in ``u_tile2`` is 0.08 to 0.10 ns before the other tiles' at the
+slow corner (3.651 ns against 3.731 to 3.751 ns) and 0.02 to 0.04 ns before
+them at the fast corner. The SRAM clock pins now lie within the registers'
+range at both corners.
+
+In closing-3 the earliest sinks were the clock pins of the two snapshot
+SRAMs, the first at 2.192 and 1.044 ns, because the balance had left them
+ahead of the delay buffers of their taps. They set a skew of 1.547 ns at
+the slow corner, over the specification's 0.6 ns. Since closing-4 those
+pins are driven from behind the delay buffers. The flat-timing check of
+closing-6 gives a skew of 0.421 ns at the slow corner and 0.179 ns at the
+fast corner, in both modes, over 9412 registers (5384 of them in the
+tiles) and the 18 SRAM clock pins, so the skew target is met.
 
 The chip's tree must account for the mean arrival at the top's registers.
-At the slow corner the latest arrival, 3.739 ns, is over the
+At the slow corner the latest arrival, 3.876 ns, is over the
 specification's insertion-delay budget of 3.0 ns, so the check failed in
-closing-3 and the miss stays open. The port budgets count from that mean
+closing-6 and the miss stays open. The port budgets count from that mean
 arrival (see Port budgets), so the converters' and the conditioner's
 registers see the budgets as stated only when their own clock arrives at
 the same time. A chip tree that clocks them at the ``clk`` pin's arrival
@@ -137,13 +147,14 @@ instead loses the insertion delay from the converter side's hold and the
 conditioner side's setup.
 
 Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk`` in the hand-off Liberty of closing-3 do not span the arrivals
-above. For a rising edge they are 2.00 and 3.52 ns at the slow corner and
-0.95 and 1.08 ns at the fast corner (1.96 and 2.08 ns, 0.93 and 1.03 ns for
-a falling edge). The minimum lies 1.3 ns before the earliest register at
-the slow corner, and at the fast corner the maximum lies 0.67 ns before the
-latest register. A clock tree tool that balances the block by those
-attributes must be given the figures above instead. The Liberty's timing
+``clk`` in the hand-off Liberty of closing-6 do not span the arrivals
+above. For a rising edge they are 2.21 and 3.64 ns at the slow corner and
+1.52 and 1.73 ns at the fast corner. For a falling edge they are 3.08 and
+2.20 ns, and 1.43 and 1.11 ns, so there the minimum is the larger figure.
+At the slow corner the rising minimum lies 1.25 ns before the earliest
+register and the maximum 0.23 ns before the latest. At the fast corner they
+lie 0.14 and 0.10 ns before them. A clock tree tool that balances the block
+by those attributes must be given the figures above instead. The Liberty's timing
 arcs are timed through the whole tree to the registers.
 
 Port budgets
@@ -153,7 +164,7 @@ Each budget is the specification's, set in the SDC as a delay outside the
 block. It counts from the mean clock arrival at the block's registers, which
 the SDC marks by ``-reference_pin`` on one register's clock pin near that
 mean. The last column shows what the chip sees at the pins, from the
-timing arcs of the hand-off Liberty of closing-3, after an edge at the
+timing arcs of the hand-off Liberty of closing-6, after an edge at the
 clock pin and into 23.4 fF.
 
 .. list-table::
@@ -166,24 +177,24 @@ clock pin and into 23.4 fF.
    * - ``adc_data``, ``adc_valid``
      - 3.0 ns input delay on ``clk``, 0 ns minimum
      - a ``sg13g2_buf_4`` driver
-     - settled by 1.69 and 0.88 ns after the edge, held until 2.50 and 1.20 ns
+     - settled by 1.69 and 0.93 ns after the edge, held until 2.43 and 1.24 ns
        after it
    * - ``adc_trim``
      - 3.4 ns output delay on ``clk``, 0 ns minimum
      - 10 fF of load
-     - changes 3.92 to 4.44 ns and 1.79 to 1.98 ns after the edge
+     - changes 4.13 to 4.65 ns and 1.90 to 2.09 ns after the edge
    * - ``cs_data``, ``cs_valid``
      - 3.75 ns output delay on ``clk``, 0 ns minimum
      - 20 fF of load
-     - changes 3.68 to 6.13 ns and 1.75 to 2.61 ns after the edge
+     - changes 3.99 to 6.14 ns and 1.93 to 2.67 ns after the edge
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 10 ns input delay on ``cfg_clk``, 0 ns minimum
      - a ``sg13g2_buf_4`` driver
-     - setup at most 0.97 and 0.31 ns, hold at most 0.11 and 0.07 ns
+     - setup at most 0.97 and 0.31 ns, hold at most 0.09 and 0.07 ns
    * - ``cfg_ack``, ``cfg_rdata``
      - 10 ns output delay on ``cfg_clk``, 0 ns minimum
      - 10 fF of load
-     - changes 1.41 to 1.63 ns and 0.60 to 0.69 ns after the edge
+     - changes 1.39 to 1.64 ns and 0.59 to 0.69 ns after the edge
    * - ``clk``, ``cfg_clk``
      -
      - a ``sg13g2_buf_8`` driver
@@ -194,12 +205,12 @@ clock pin and into 23.4 fF.
      -
 
 The hand-off Liberty also gives the load that each input puts on the chip's
-driver. At the slow corner it is 3 to 25 fF on ``adc_data`` and 32 fF on
-``adc_valid``, 20 fF on ``clk`` and 55 fF on ``cfg_clk``, and up to
-0.105 pF on the register port's inputs (``cfg_wdata``). The scan inputs take
-the most, up to 0.19 pF on ``scan_in``, while ``test_mode`` takes 33 fF and
-``scan_enable`` 23 fF. The reset pins take 6 fF (``rst_n``) and 44 fF
-(``cfg_rst_n``).
+driver. At the slow corner of closing-6 it is 3 to 21 fF on ``adc_data``
+and 31 fF on ``adc_valid``, 20 fF on ``clk`` and 53 fF on ``cfg_clk``, and
+up to 0.114 pF on the register port's inputs (``cfg_wdata``). The scan
+inputs take the most, up to 0.22 pF on ``scan_in``, while ``test_mode``
+takes 33 fF and ``scan_enable`` 23 fF. The reset pins take 6 fF (``rst_n``)
+and 40 fF (``cfg_rst_n``).
 
 The minimum delay of 0 ns means that the chip's path to or from a port may
 be as short as it likes, as long as the clocks at both ends arrive together.
@@ -249,8 +260,10 @@ tester must hold ``rst_n`` and ``cfg_rst_n`` high while it shifts. In
 functional operation ``test_mode`` and ``scan_enable`` are tied to 0.
 
 There are eight chains from ``scan_in[c]`` to ``scan_out[c]``. The interface
-(section Scan) gives how the tiles' chains are strung into them. The chain
-report of the top's placement in closing-3 gives these lengths:
+(section Scan) gives how the tiles' chains are strung into them. Closing-6
+took the top's synthesis, floorplan and placement over from closing-3,
+whose inputs were the same, and the chain report of that placement gives
+these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -272,16 +285,18 @@ Loading every chain thus takes as many shift cycles as the longest chain
 holds, 1345 cycles or 53.80 us at 25 MHz. The scan shift SDC leaves the
 tester 40% of each clock period on either side of the scan pins. The shift
 mode was simulated through every chain of both levels on the final
-netlists (scan-sim in closing-3). It passed on the top's eight chains of up
+netlists (scan-sim in closing-6). It passed on the top's eight chains of up
 to 1345 flip-flops and the tile's four chains of up to 337, with 96 bits
 through each chain after its length. Capture with ``scan_enable`` at 0 and
 ``test_mode`` at 1 has no constraints of its own and was not timed.
 
-Note that the final-layout check of closing-3 also ran the floorplan's
-chain trace on the top's final database, where it is not judged (CI judges
-it on the placed design). There it reported every chain broken after 1 to
-143 flip-flops from its ``scan_in`` pin and 3858 flip-flops on no chain,
-which disagrees with the simulation above. The cause was not looked into.
+The final-layout check also traces the chains on the top's final
+database. In closing-6 it passed, with no chain broken and no flip-flop off
+a chain, and it found the same top flip-flops and tile chains in each chain
+as the chain report (671 flip-flops and two tile chains in chain 0, for
+example). In closing-3 the same trace, which was not judged then, had
+reported every chain broken, because it did not yet follow the hold delay
+cells between the flip-flops and the buffers of the scan enable tree.
 
 Power
 -----
@@ -304,7 +319,7 @@ margins.
 
 The specification shares the 3% static drop per rail as 1.0% in the tile
 and 2.0% in the top, because the drops of the two levels add. The sign-off
-runs of closing-3 measured these drops at the typical corner:
+runs of closing-6 measured these drops at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +337,7 @@ runs of closing-3 measured these drops at the typical corner:
      - 0.30% (3.62 mV)
      - 2.0%
 
-The project's ir-drop check of closing-3 adds the two levels' figures,
+The project's ir-drop check of closing-6 adds the two levels' figures,
 0.11% and 0.36%, to 0.47% in all against the specification's 3%. Each
 level's figure feeds the supply over the whole length of its pins, the
 top's TopMetal2 straps and the tiles' Metal5 straps. The chip's own drop up
@@ -330,9 +345,9 @@ to the straps, and along them where it feeds them only at their ends, is
 outside the block's share and was not analysed.
 
 Under the sustained workload the block draws 211.2 mW at the typical
-corner, by the power check of closing-3's sign-off run of the top, in which
+corner, by the power check of closing-6's sign-off run of the top, in which
 each tile counts with the 26.69 mW of its own run. The idle-power check of
-closing-3 compares the standard cells' power at idle (sample valid low,
+closing-6 compares the standard cells' power at idle (sample valid low,
 configuration clock running) with their power under the workload, both
 from the bench on the final netlists:
 
@@ -344,18 +359,25 @@ from the bench on the final netlists:
      - workload
      - ratio
    * - typical
-     - 13.44 mW
+     - 13.42 mW
      - 177.92 mW
-     - 7.6%
+     - 7.5%
    * - slow
-     - 10.88 mW
-     - 145.86 mW
+     - 10.87 mW
+     - 145.85 mW
      - 7.5%
 
 The specification allows 15%. The same check puts the standard cells and
-SRAMs together at 230.49 mW under the workload at the typical corner. It
-takes its activity from its own run of the bench and not from the sign-off
-run, and the two totals were not reconciled.
+SRAMs together at 230.48 mW under the workload at the typical corner, more
+than the sign-off command's 211.2 mW. In closing-3 the two totals were
+230.49 and 211.2 mW, and we split the difference three ways. The sign-off
+check averages the activity over the whole bench run (89,253.7 ns, start-up
+and final reset included), while the idle-power check divides by its
+workload window (5,683.6 to 89,103.3 ns), a ratio of 1.070. The two checks
+also read different revisions of the kit's cell Liberty (3.6 mW of
+switching power), and the sign-off check counts every tile with the
+activity of tile 0, while in the flat run tiles 1 to 3 draw 0.5 to 0.8 mW
+more. The run record *top-closure-3* holds this split.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -363,8 +385,8 @@ TopMetal2 spacing
 The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one of them is
 wider than 5 um and they run side by side for over 50 um. The block's own
 TopMetal2 shapes are the 33 supply straps, 2.2 um wide in the hand-off LEF
-of closing-3, and the final-layout check of closing-3 found none wider than
-5 um. The rule therefore binds only where the chip runs a TopMetal2 line
+of closing-6, and the final-layout check of closing-6 found none wider than
+5 um and none closer than 5 um to another over 50 um. The rule therefore binds only where the chip runs a TopMetal2 line
 wider than 5 um beside one of them. Such a line must keep 5 um from every
 strap it runs beside. Outside the outline this always holds along the north and south
 edges, since the outermost straps lie 27.62 um inside the south edge and
@@ -377,7 +399,7 @@ Figures that rest on models
 ---------------------------
 
 - The top's own timing and its timing views take the tile as its own
-  Liberty model. The flat-timing and insertion-delay checks of closing-3,
+  Liberty model. The flat-timing and insertion-delay checks of closing-6,
   and with them the skew and insertion figures here, time the tiles on
   their netlists and parasitics instead.
 - The hand-off Liberty of the top is itself a model written from the routed
@@ -392,4 +414,4 @@ Figures that rest on models
   the standard cells' fast view is at -40 C.
 - DRC and LVS of the top took the tiles and SRAMs as black boxes. The tile
   was checked in its own run, and the merged GDS was not checked as a whole.
-  DRC of closing-3 did not check density at either level.
+  DRC of closing-6 did not check density at either level.
