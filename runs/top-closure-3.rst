@@ -205,6 +205,29 @@ failed at 3.876 ns. ``signoff run --release`` passed at both levels, the
 tile at 453c617 (29 checks) and the top at 0198f64 (31 checks), where
 closing-6's recorded figures are committed (:doc:`release-1.2`).
 
+Excerpts of closing-6's reports. The 5_5 stage's log and summary::
+
+    Sized up wire20479 from sg13g2_buf_1 to sg13g2_buf_2
+    [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+    Sizing: 0 cells added, 3 resized, 7 nets to route again
+    router_markers 0
+    antenna_nets 0
+    max_capacitance_violations 0
+
+The flat-timing check at the slow corner, functional mode::
+
+    PASS setup overall: 0.018 ns
+    PASS hold overall: 0.185 ns
+    PASS clock skew: 0.421 ns over 9412 registers (5384 in the tiles) and 18 SRAM clock pins (at most 0.6),
+         earliest 3.455 ns at u_tile2/win_out[61]_reg/CLK, latest 3.876 ns at u_tile3/lag[3].lane[4].product[4]_reg/CLK
+
+The insertion-delay check at the slow corner::
+
+    top registers      4028 pins  min 3.542  mean 3.701  max 3.857 ns
+    tile registers     5384 pins  min 3.455  mean 3.717  max 3.876 ns
+    SRAM clock pins      18 pins  min 3.579  mean 3.706  max 3.838 ns
+    FAIL insertion delay: 3.876 ns at most, at u_tile3/lag[3].lane[4].product[4]_reg/CLK, over 3.0 ns
+
 The scan chain item on the routed database
 ------------------------------------------
 

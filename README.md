@@ -60,24 +60,24 @@ on extracted parasitics.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 7.518 ns (133 MHz) | setup slack +0.229 ns, hold +0.110 ns | closing-6 |
-| compute clock, top | 7.518 ns (133 MHz) | setup slack +0.180 ns, hold +0.099 ns, every corner and mode met | closing-6 |
-| flat timing across tile boundaries | setup and hold met | setup +0.018 ns, hold +0.185 ns slow and +0.060 ns fast; every tile boundary met in both modes | closing-6, flat-timing |
-| clock skew across the compute domain, tile registers and SRAM pins included | at most 0.6 ns | 0.421 ns slow (registers of both levels and SRAM pins 3.455 to 3.876 ns), 0.179 ns fast | closing-6, flat-timing |
-| clock insertion delay (budget for the chip) | at most 3.0 ns | **3.876 ns** at the slow corner at most (u_tile3 registers), top registers 3.542 to 3.857 ns, SRAM pins 3.579 to 3.838 ns; 1.836 ns fast | closing-6, insertion-delay |
-| sustained sample rate | at least 1064 MS/s | 1064.1 MS/s | closing-6, bench |
-| latency, ADC input to corrected output | at most 5 cycles | 5 cycles | closing-6, bench |
-| outline | top at most 4,892,700 um2, tile at most 496,300 um2 | top 3,829.44 x 1,277.64 um (4,892,646 um2), tile 680.16 x 729.54 um (496,204 um2) | closing-3 |
-| tile utilization | 52% | 56.9% routed with the tree and repair | closing-3 |
-| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 51.9% at the floorplan, 59.2% routed with the tree, repair and ECO (672,609 um2 of cells) | closing-3 (floorplan), closing-6 |
-| channels between tiles | at most 20 um | 10.08 um | closing-6, final-layout |
-| tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-6, final-layout |
-| TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-6, final-layout |
-| planned cells | tile 17,000, top 14,000 | tile 16,721 synthesized; top 35,899 synthesized (buffers and ties included) | closing-3 |
-| DRC and LVS | clean | tile and top clean | closing-6 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 90.9% (90.9% by its own bench alone), mutants 93% and 90% (90% and 85% by its own bench alone, the figures a release counts); top 100% and 98.3%, mutants 93% and 85% | closing-6 |
-| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all | closing-6, ir-drop |
-| idle power, standard cells | at most 15% of full load | 7.5% at the typical corner (13.42 mW against 177.92 mW), 7.5% at the slow corner (10.87 mW against 145.85 mW) | closing-6, idle-power |
+| compute clock, tile | 7.518 ns (133 MHz) | setup slack +0.229 ns, hold +0.110 ns | closing-6 (453c617) |
+| compute clock, top | 7.518 ns (133 MHz) | setup slack +0.180 ns, hold +0.099 ns, every corner and mode met | closing-6 (453c617) |
+| flat timing across tile boundaries | setup and hold met | setup +0.018 ns, hold +0.185 ns slow and +0.060 ns fast; every tile boundary met in both modes | closing-6 (453c617), flat-timing |
+| clock skew across the compute domain, tile registers and SRAM pins included | at most 0.6 ns | 0.421 ns slow (registers of both levels and SRAM pins 3.455 to 3.876 ns), 0.179 ns fast | closing-6 (453c617), flat-timing |
+| clock insertion delay (budget for the chip) | at most 3.0 ns | **3.876 ns** at the slow corner at most (u_tile3 registers), top registers 3.542 to 3.857 ns, SRAM pins 3.579 to 3.838 ns; 1.836 ns fast | closing-6 (453c617), insertion-delay |
+| sustained sample rate | at least 1064 MS/s | 1064.1 MS/s | closing-6 (453c617), bench |
+| latency, ADC input to corrected output | at most 5 cycles | 5 cycles | closing-6 (453c617), bench |
+| outline | top at most 4,892,700 um2, tile at most 496,300 um2 | top 3,829.44 x 1,277.64 um (4,892,646 um2), tile 680.16 x 729.54 um (496,204 um2) | closing-3 (4209c9d) |
+| tile utilization | 52% | 56.9% routed with the tree and repair | closing-3 (4209c9d) |
+| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 51.9% at the floorplan, 59.2% routed with the tree, repair and ECO (672,609 um2 of cells) | closing-3 (4209c9d, floorplan), closing-6 (453c617) |
+| channels between tiles | at most 20 um | 10.08 um | closing-6 (453c617), final-layout |
+| tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-6 (453c617), final-layout |
+| TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-6 (453c617), final-layout |
+| planned cells | tile 17,000, top 14,000 | tile 16,721 synthesized; top 35,899 synthesized (buffers and ties included) | closing-3 (4209c9d) |
+| DRC and LVS | clean | tile and top clean | closing-6 (453c617) |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 90.9% (90.9% by its own bench alone), mutants 93% and 90% (90% and 85% by its own bench alone, the figures a release counts); top 100% and 98.3%, mutants 93% and 85% | closing-6 (453c617) |
+| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all | closing-6 (453c617), ir-drop |
+| idle power, standard cells | at most 15% of full load | 7.5% at the typical corner (13.42 mW against 177.92 mW), 7.5% at the slow corner (10.87 mW against 145.85 mW) | closing-6 (453c617), idle-power |
 
 ## Open items
 
