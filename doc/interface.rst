@@ -299,13 +299,14 @@ this from a full bin by ``STATUS.histogram_busy``.
 Correlator tiles
 ----------------
 
-Tile *t* (``tile_index`` = *t*) accumulates lags L = t * LAGS + j for j =
-0 .. LAGS-1, with LAGS = 4, so the block covers lags 0 to 15. For every window
-*n* that it receives and every lane *k*, it adds s[8n+k] * s[8n+k-L] for each
-of its lags, a product counting only when both samples are valid. Invalid
-windows enter the history as zeros with valid 0, so a lag always spans exactly
-L sample periods. Products are signed 8x8. The accumulators are 44 bits
-signed and saturate at -2^43 and 2^43-1 at every addition.
+Tile *t* (``tile_index`` = *t*) accumulates lags L = LAGS·\ *t* + *j* for
+*j* from 0 to LAGS − 1. The specification allows LAGS from 3 to 5, and the
+block is built with LAGS 4, so its four tiles cover lags 0 to 15. For every
+window *n* that it receives and every lane *k*, it adds s[8n+k] * s[8n+k-L]
+for each of its lags, a product counting only when both samples are valid.
+Invalid windows enter the history as zeros with valid 0, so a lag always spans
+exactly L sample periods. Products are signed 8x8. The accumulators are 44
+bits signed and saturate at -2^43 and 2^43-1 at every addition.
 
 The products of a window that carries ``first`` replace the accumulator
 contents instead of adding to them. When the products of a window that
@@ -342,7 +343,8 @@ except for ``tile_index``.
      - 2
      - in
      - static
-     - position *t* in the row; the tile computes lags 4\ *t* to 4\ *t* + 3
+     - position *t* in the row; the tile computes lags LAGS·\ *t* to
+       LAGS·\ *t* + LAGS − 1
    * - ``win_in``
      - 64
      - in
@@ -377,8 +379,8 @@ except for ``tile_index``.
      - 3
      - in
      - ``clk``
-     - result select; *j* from 0 to 3 selects lag 4\ *t* + *j*, and 4 to 7
-       select 0 (not used by the top, which drives 0 to 3 only)
+     - result select; *j* from 0 to LAGS − 1 selects lag LAGS·\ *t* + *j*, and
+       LAGS to 7 select 0 (the top drives 0 to LAGS − 1 only)
    * - ``res_data``
      - 44
      - out
@@ -465,16 +467,47 @@ The port is a four-phase level handshake on ``cfg_clk``:
 2. The block performs the access in the compute domain and raises
    ``cfg_ack``. After a read, ``cfg_rdata`` holds the data while ``cfg_ack``
    is high.
-3. The host lowers ``cfg_req``. The block lowers ``cfg_ack`` once the
-   compute domain has seen the request fall.
+3. The host lowers ``cfg_req``. The block lowers ``cfg_ack`` at the next
+   rising edge of ``cfg_clk``.
 4. The host raises ``cfg_req`` again only after ``cfg_ack`` is low.
+
+The block returns its inner handshake to zero by itself, so a request raised
+at once can wait inside the block for it.
 
 Every address is acknowledged. An address that the register table does not
 list reads 0 and ignores writes. Once ``cfg_ack`` has risen it stays high
-until ``cfg_req`` falls, whatever ``rst_n`` does. An access takes about three ``cfg_clk`` and
-three ``clk`` cycles each way. A write takes effect in the compute domain at
-one edge between the rise of ``cfg_req`` and the rise of ``cfg_ack``; which
-edge, relative to the sample stream, is free.
+until ``cfg_req`` falls, whatever ``rst_n`` does. A write takes effect in the
+compute domain at one edge between the rise of ``cfg_req`` and the rise of
+``cfg_ack``; which edge, relative to the sample stream, is free.
+
+The table gives the longest time from the rise of ``cfg_req`` to the rise of
+``cfg_ack``. It allows each synchronizer one late capture, and the last column
+is for ``func`` (``clk`` at 7.518 ns, ``cfg_clk`` at 20 ns). ``cfg_ack`` falls
+at most one ``cfg_clk`` cycle (20 ns) after ``cfg_req``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - longest time
+     - in ``func``
+   * - write
+     - 5 ``cfg_clk`` + 5 ``clk`` cycles
+     - 138 ns
+   * - register read, ``RESULT_LOL``, bin read outside idle, read of the
+       recording snapshot buffer
+     - 5 ``cfg_clk`` + 6 ``clk`` cycles
+     - 146 ns
+   * - read of the other snapshot buffer
+     - 5 ``cfg_clk`` + 8 ``clk`` cycles
+     - 161 ns
+   * - bin read in idle
+     - 5 ``cfg_clk`` + 10 ``clk`` cycles, and 2 ``clk`` cycles more when the
+       controller has just returned to idle
+     - 176 ns, 191 ns
+   * - any of these, raised as soon as the previous ``cfg_ack`` fell
+     - 2 ``cfg_clk`` + 4 ``clk`` cycles more
+     - 71 ns more
 
 Registers
 ---------
@@ -552,7 +585,7 @@ Word addresses. RW registers read back what was written unless noted.
      - ``SKEW_THRESHOLD``
      - RW
      - 0
-     - [15:0] threshold T
+     - [15:0] threshold T, unsigned
    * - 0x0020 + k
      - ``OFFSETk``
      - RW
@@ -607,7 +640,8 @@ Word addresses. RW registers read back what was written unless noted.
 ``MAX_COUNTk``, ``MAX_BINk`` and the tile results are meaningful while
 ``results_ready`` is set. The result capture and the snapshot capture are
 separate registers, so ``RESULT_HIL`` and ``SNAP_HIm_a`` can be read in either
-order after their low words. Lags from 16 up read 0.
+order after their low words. ``RESULT_LO`` of a lag from 16 up reads 0 and
+captures 0.
 
 Snapshot buffers
 ----------------
@@ -616,13 +650,14 @@ Snapshot buffers
 is ignored. Captures alternate between the buffers, starting with buffer 0
 after reset. A capture writes the next 256 valid windows from stage 4 to
 entries 0 to 255 and counts into ``SNAPSHOT_GAPSm`` the invalid cycles that
-fall between its first and its last window (zeroed when the capture starts). At the start of a capture
-``snapshot_doneM`` of that buffer is cleared, and at its end it is set. A read
-of the buffer that is recording returns 0 and a capture of 0. The other
-buffer can be read at any time. The SRAMs are not reset, so an entry that no
-capture has written since power-up reads an undefined value. ``rst_n`` ends a
-capture in progress, clears both done flags and the gap counts, and the next
-capture uses buffer 0.
+fall between its first and its last window (zeroed when the capture starts).
+While its capture runs, ``SNAPSHOT_GAPSm`` holds every invalid cycle since the
+capture's first window. At the start of a capture ``snapshot_doneM`` of that
+buffer is cleared, and at its end it is set. A read of the buffer that is
+recording returns 0 and a capture of 0. The other buffer can be read at any
+time. The SRAMs are not reset, so an entry that no capture has written since
+power-up reads an undefined value. ``rst_n`` ends a capture in progress, clears
+both done flags and the gap counts, and the next capture uses buffer 0.
 
 Requests that meet
 ------------------
@@ -643,7 +678,7 @@ Requests that meet
    * - ``COMMAND.start`` outside idle
      - ignored
    * - start and abort in one ``COMMAND`` write
-     - abort wins and nothing starts
+     - abort wins and no window starts; a snapshot bit in the same write starts a capture as usual
    * - ``COMMAND.abort`` in the cycle a window's last window is in stage 4
      - the window is counted, the abort wins: no scan, no overrun count
    * - ``results_ready`` written 1 to clear at the edge a scan sets it
@@ -653,25 +688,27 @@ Requests that meet
    * - ``RESULT_LOL`` read in the cycle the results are written
      - the capture holds either the old or the new value, never a mix; order free
    * - access interrupted by ``rst_n``
-     - a request whose acknowledge has not started back when ``rst_n`` falls stays pending while the compute domain is in reset, and is then performed on the reset registers and acknowledged; one whose acknowledge is already on its way may be acknowledged instead, and the reset then clears what it wrote (order free); an acknowledged request completes normally
+     - a request whose acknowledge has not started back when ``rst_n`` falls may already have acted; it stays pending while the compute domain is in reset, acts again after the release and is acknowledged, and the reset has cleared the first action; one whose acknowledge is already on its way may be acknowledged instead, and the reset then clears what it wrote (order free); an acknowledged request completes normally
    * - write interrupted by ``cfg_rst_n``
-     - performed completely or not at all (order free); ``cfg_ack`` is low after the reset and the host must request again
+     - performed completely or not at all (order free); ``cfg_ack`` is low after the reset and the host must request again. A request held high through the release of ``cfg_rst_n`` is taken after the release as a new request.
 
 Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 reset synchronizers of three stages in their own domains. Each domain also
-takes the other's reset through a synchronizer of three stages on its own
-clock, for assertion and release alike, and uses it only as a synchronous
-clear of its handshake flip-flops.
+takes the other's synchronized reset through a synchronizer of three stages on
+its own clock, for assertion and release alike, and uses it only as a
+synchronous clear of its handshake flip-flops.
 
 While ``rst_n`` is low, the compute domain holds its reset state: ``cs_valid``
 and ``cs_data`` are 0, every trim is 32, ``adc_data`` and ``adc_valid`` are
 ignored, and the register port leaves any request unacknowledged. The
 configuration domain keeps running. After the release, the window controller
 clears the bins (``histogram_busy`` set, starts held off), and register
-accesses are served.
+accesses are served. The first converter window taken after a release of
+``rst_n`` is the one presented in the cycle that begins at the third rising
+edge of ``clk`` at which ``rst_n`` is high.
 
 While ``cfg_rst_n`` is low, ``cfg_ack`` is 0 and no request is taken. The
 compute domain keeps running, and its samples, loops, windows and snapshots

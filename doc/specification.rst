@@ -213,12 +213,13 @@ only after the request level has passed its synchronizer. The response word is
 held on the compute side and taken by ``cfg_rdata`` only after the acknowledge
 has passed its synchronizer. The held words are thus stable for at least two
 cycles of the receiving clock before they are read, and the constraints bound
-each of these paths well inside that. An access takes about three ``cfg_clk``
-and three ``clk`` cycles each way.
+each of these paths well inside that. The interface section *Register port*
+bounds the time of each kind of access.
 
-Each side also sees the other domain's reset through a three-stage synchronizer
-on its own clock, for assertion and release alike, and uses it only as a
-synchronous clear of its handshake flip-flops (see Resets below).
+Each side also sees the other domain's synchronized reset through a
+three-stage synchronizer on its own clock, for assertion and release alike,
+and uses it only as a synchronous clear of its handshake flip-flops (see
+Resets below).
 
 The register bank sits in the compute domain behind its own gate, which is open
 while an access is pending. SRAM-backed reads (bins, snapshot entries) use a
@@ -364,11 +365,19 @@ least 4 ``cfg_clk`` cycles. In ``func`` that is 120.3 ns, set by ``rst_n``. In
 ``scan_shift`` both clocks run at 40 ns, each view needs 6 x 40 = 240 ns, and
 the rule gives 16 x 40 = 640 ns.
 
-The release order needs no length. The configuration side's view of ``rst_n``
-releases three to four ``cfg_clk`` cycles after the pin, later than the compute
-side's own release, so no request is forwarded before the compute side runs.
-The compute side's view of ``cfg_rst_n`` releases within four ``clk`` cycles,
-before the configuration side's own release.
+The release order needs no length either. Each view samples the other
+domain's synchronized reset, so it releases after that domain's own release.
+The configuration side's view of ``rst_n`` releases three ``cfg_clk`` edges
+after the compute side's release, and the compute side's view of ``cfg_rst_n``
+three ``clk`` edges after the configuration side's release. In ``func`` either
+view releases 55 to 83 ns after its pin. No request is forwarded before the
+compute side runs, because the configuration side takes none while its view of
+``rst_n`` is low. Nor is one forwarded too early after ``cfg_rst_n``, while the
+compute side's view still clears the request synchronizer. The configuration
+side's view of ``rst_n`` is cleared by ``cfg_rst_n`` itself, so it holds
+requests off for three ``cfg_clk`` edges after the configuration side's
+release, which is longer than the three ``clk`` edges of the compute side's
+view.
 
 Clock gating
 ------------
