@@ -1,7 +1,7 @@
 release-1.3
 ===========
 
-Release 1.3 is commit 747a6f3, tagged ``release-1.3``. Its flow inputs are
+Release 1.3 is commit 747a6f3. Its flow inputs are
 those of cbfe16e, on which ``make signoff`` ran as closing-7
 (:doc:`closing-7`), and it commits closing-7's recorded figures in
 ``runs/signoff.csv``. The commits between change documents, the hand-off

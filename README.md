@@ -30,8 +30,9 @@ limitations). The closing run gave:
   power pass. The insertion-delay check fails.
 
 Release 1.3 is commit 747a6f3, on closing-7's outputs (the release record
-*release-1.3*). The earlier releases are tagged in git: release-1.0
-(closing-1), release-1.1 (closing-3) and release-1.2 (closing-6).
+*release-1.3*). The earlier releases are commits 4aceb98 (release-1.0, on
+closing-1), 70ac3c1 (release-1.1, on closing-3) and 0198f64 (release-1.2, on
+closing-6). The repository carries no git tags for them.
 
 ## Runs behind the figures
 
