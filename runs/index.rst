@@ -583,8 +583,8 @@ utilization follows the specification's definition for each level.
      - :doc:`closing-7`
    * - top-balance-step-1
      - ``esm_sampler``
-     - ECO stage of commit 2a015d5 (branch ``balance-step``: the balance
-       at each part's measured buffer delay) on closing-7's first route;
+     - ECO stage of commit 2a015d5 (branch ``balance-step``, not in the
+       repository: the balance at each part's measured buffer delay) on closing-7's first route;
        ECO database: registers 3.231 to 3.457 ns, tile pins 2.172 to
        2.268 ns, latest 3.564 ns (closing-7's ECO database: 3.558, 2.322,
        3.618 ns); then ECO rounds (round 3 kept) and final stage: setup

@@ -7,7 +7,13 @@ part's tree-stage delay buffers took 0.124 to 0.198 ns on the first route's
 wires, and the tiles' about 0.165 ns. Commit 2a015d5, on the branch
 ``balance-step`` and not on the main line, counts each part's buffers at
 their own measured delay, and a part without any at the mean of the others
-(0.141 ns). The ECO stage (5_3) of that commit ran on closing-7's first
+(0.141 ns). The branch did not land, so that commit is not in the
+repository. Its change was confined to the balance in the ECO script: for a
+part with tree-stage delay buffers, the step is the delay across its chain
+(the part's arrival less its arrival without the chain) divided by the
+chain's length, the count of buffers is round((target - arrival without the
+chain) / step) less the chain's length, and the balance report gains the
+columns ``mean_step_ns`` and ``step_ns``. The ECO stage (5_3) of that commit ran on closing-7's first
 route (top-cts-4's 5_2, the same database), at 8 threads, and a probe
 extracted its database and timed the clock with the flow's Liberty, as for
 top-cts-4 in *top-closure-4*.
@@ -126,5 +132,6 @@ Not run
 
 Sign-off, the own checks and the hand-off have not run on 2a015d5, so no
 insertion-delay figure stands on it. The change stays off the main line,
-whose flow is release 1.3's, until such a run passes. Its build folder is
-kept for that run.
+whose flow is release 1.3's, until such a run passes. Its build folder
+was lost when the machine was replaced, so the change must be made again on
+the main line and run from the tree stage on.

@@ -90,7 +90,7 @@ the project's own check:
 | figure | 3.886 ns at u_tile3's registers (closing-7) against 3.0 ns; best 3.739 ns (closing-3) |
 | causes | the ECO balance raises every part to the latest one, and tops parts up by a fixed 0.125 ns step while the delay buffers took 0.137 ns on average on the first route's wires; the west trunk's second hop takes 0.55 ns on a detour; the inferred clock gates' parts carry a second tree |
 | attempts | six: stock tree, own trunk and regional taps, each tile its own part, SRAM copies in the balance, the west trunk on TopMetal1 and TopMetal2, the balance without the tree-stage buffers (run records *top-closure-1* to *top-closure-4* and *closing-7*) |
-| next | the balance at each part's measured buffer delay, on the branch `balance-step` (commit 2a015d5): through its final stage the tile pins read 2.192 to 2.279 ns against closing-7's 2.260 to 2.366 ns, an estimated 3.80 ns at the tiles' registers, with no sign-off run yet (run record *top-balance-step-1*) |
+| next | the balance at each part's measured buffer delay, tried on a branch that did not land (its change is described in run record *top-balance-step-1*): through its final stage the tile pins read 2.192 to 2.279 ns against closing-7's 2.260 to 2.366 ns, an estimated 3.80 ns at the tiles' registers, with no sign-off run yet (run record *top-balance-step-1*) |
 
 Known limitations, each with its record:
 
