@@ -84,8 +84,9 @@ The table below is generated from the hand-off LEF of closing-7.
 .. include:: esm_sampler_pins.inc
 
 Signal pins are 0.2 um wide and reach 0.6 um into the outline. The north
-and south pins alternate between Metal2 and Metal4 at under 1 um, so the
-chip's wires to them leave the edge on both layers.
+pins alternate between Metal2 and Metal4 at under 1 um, and the 18 south
+pins at 4.3 to 4.8 um, so the chip's wires to them leave the edge on both
+layers.
 
 Clocks
 ------

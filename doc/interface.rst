@@ -103,7 +103,7 @@ Ports of ``esm_sampler``
      - 32
      - out
      - ``cfg_clk``
-     - read data, valid while ``cfg_ack`` is high after a read, straight from flip-flops
+     - read data, straight from flip-flops, loaded as ``cfg_ack`` rises and held until the next rise; 0 after a write and after ``cfg_rst_n``
    * - ``test_mode``
      - 1
      - in
@@ -286,15 +286,23 @@ overrun skips the scan, so its clear begins in cycle *n*\ +1 and counting can
 resume in cycle *n*\ +260.
 
 The scan finds for each lane the largest count and the lowest bin that holds
-it. ``COMMAND.abort`` ends a count or scan at once and goes to idle; the bins
-keep their counts and nothing else changes. Samples counted before the abort
+it. ``COMMAND.abort`` ends a count or scan at once and goes to idle, and the
+bins keep their counts. An abort in the cycle in which the last window is in
+stage 4, with ``results_ready`` at 0, still lets that window carry ``last``,
+so the tiles' result registers take its results although no scan follows and
+``results_ready`` and ``WINDOW_COUNT`` stay as they were. Otherwise nothing
+else changes. Samples counted before the abort
 still land in their bins, and a bin read is served only after they have
 landed. An abort during a clear lets the
 clear finish and then goes to idle. ``COMMAND.start`` outside idle is ignored.
 
 A bin read through the register port is served only in idle. In any other
-state it returns 0xFFFFFFFF at once and leaves the SRAM alone; firmware tells
-this from a full bin by ``STATUS.histogram_busy``.
+state it returns 0xFFFFFFFF at once and leaves the SRAM alone. The controller
+leaves idle only on ``COMMAND.start`` or a reset, so a bin read that follows
+a ``STATUS`` read with ``histogram_busy`` at 0, with no start written in
+between, always returns the count. A ``STATUS`` read after the bin read cannot
+tell a busy answer from a full bin, because the controller can reach idle in
+between.
 
 Correlator tiles
 ----------------
@@ -680,7 +688,7 @@ Requests that meet
    * - start and abort in one ``COMMAND`` write
      - abort wins and no window starts; a snapshot bit in the same write starts a capture as usual
    * - ``COMMAND.abort`` in the cycle a window's last window is in stage 4
-     - the window is counted, the abort wins: no scan, no overrun count
+     - the window is counted and, with ``results_ready`` at 0, carries ``last``, so the tile results are replaced; the abort wins over the scan and the overrun count
    * - ``results_ready`` written 1 to clear at the edge a scan sets it
      - the set wins
    * - ``results_ready`` cleared in the cycle a window ends
@@ -698,8 +706,9 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 reset synchronizers of three stages in their own domains. Each domain also
 takes the other's synchronized reset through a synchronizer of three stages on
-its own clock, for assertion and release alike, and uses it only as a
-synchronous clear of its handshake flip-flops.
+its own clock, for assertion and release alike, and uses it as a synchronous
+clear of its handshake flip-flops. While its view of ``rst_n`` is low, the
+configuration side also takes no new request.
 
 While ``rst_n`` is low, the compute domain holds its reset state: ``cs_valid``
 and ``cs_data`` are 0, every trim is 32, ``adc_data`` and ``adc_valid`` are
@@ -724,13 +733,16 @@ Clock gating
 
 The root clock gates change nothing that can be seen at the ports. The input
 register, the register port, the window controller and the clock control run
-on the free clock. The front end, loops and output register (drain 16 cycles),
-the histogram group (drain 16 cycles, and open while clearing, scanning or
-serving a bin read) and each tile (drain 32 cycles) are gated from the input
-register's valid bit. A drain count is the number of cycles that a gate stays
-open after the last valid window leaves the input register. The snapshot
-buffers' gate is open while a capture runs or a snapshot read is pending, and
-the register bank's gate while a register access is pending.
+on the free clock. The front end, loops and output register form one group
+and the histogram lanes another. Both are open while the input register holds
+a valid window and for 16 cycles after it leaves, and a write to ``OFFSETk``,
+``GAINk``, ``TRIMk``, ``LMS_CONTROL``, ``SKEW_CONTROL`` or ``SKEW_THRESHOLD``
+restarts those 16 cycles. The histogram group is also open whenever the window
+controller is not idle, count included, and while a bin read is served. Each
+tile is open while the input register holds a valid window and for 32 cycles
+after it leaves. The snapshot buffers' gate is open while a capture runs, for
+a ``COMMAND`` write with the snapshot bit and for any access to the snapshot
+addresses, and the register bank's gate while a register access is pending.
 
 With ``test_mode`` at 1, every clock gate passes its clock and the reset
 synchronizers pass the reset pins straight through, so that scan controls
@@ -744,7 +756,10 @@ With ``test_mode`` and ``scan_enable`` at 1, every chain moves by one
 flip-flop at each rising edge of its clock, so a bit presented on
 ``scan_in[c]`` in cycle *n* is seen on ``scan_out[c]`` in cycle *n* + *L*,
 where *L* is the length of the chain. Chains 0 to 6 shift on ``clk`` and
-chain 7 on ``cfg_clk``.
+chain 7 on ``cfg_clk``. ``rst_n`` and ``cfg_rst_n`` must be held high while
+the chains shift. With ``test_mode`` at 1 they reach the flip-flops' resets
+directly, and a low level holds every flip-flop that has a reset, the last one
+of each chain included.
 
 Each tile has four chains of its own, from its ``scan_in[3:0]`` to its
 ``scan_out[3:0]``. Every tile chain is strung into one of chains 0 to 6, two or

@@ -91,8 +91,9 @@ allows at most five cycles from the cycle a sample is presented on
      - why it is there
    * - 1
      - input register, 65 flip-flops on the free clock
-     - the ADC pins are timed into a register at the west edge, and every
-       clock gate is enabled from its valid bit rather than from the pin
+     - the ADC pins are timed into a register at the west edge, and the
+       stream's clock gates are enabled from its valid bit rather than from
+       the pin
    * - 2
      - offset subtract, d = (x << 4) - offset
      - the subtract, the 13x12 multiply, the rounding add and the saturation
@@ -127,7 +128,7 @@ window a step first changes.
 
 The skew loop forms the sign of every lane of stage 4, keeps the previous
 window's signs for lane 7, whose later neighbour is lane 0 of the next cycle,
-and adds the adjacent-lane products into seven 18-bit sums. A 16-bit period
+and adds the adjacent-lane products into seven 18-bit sums. A 15-bit period
 counter advances on valid windows. At the end of a period each sum is compared
 with the threshold, and the lane's 6-bit trim moves by one. A larger trim makes
 the converter sample later, so a sum above the threshold (the lane sits late,
@@ -218,7 +219,8 @@ bounds the time of each kind of access.
 
 Each side also sees the other domain's synchronized reset through a
 three-stage synchronizer on its own clock, for assertion and release alike,
-and uses it only as a synchronous clear of its handshake flip-flops (see
+and uses it as a synchronous clear of its handshake flip-flops. While its view
+of ``rst_n`` is low, the configuration side also takes no new request (see
 Resets below).
 
 The register bank sits in the compute domain behind its own gate, which is open
@@ -238,8 +240,8 @@ strobe's cycle and leaves zero in the response word.
 Correlator tile
 ~~~~~~~~~~~~~~~
 
-A tile keeps the current window and the D windows before it, each with its
-valid bit, and forms for each of its lags and each lane the product of a sample
+A tile keeps the 4 * LAGS - 1 samples before the current window (15 at LAGS
+4, spread over D windows) and a valid bit for each of those D windows, and forms for each of its lags and each lane the product of a sample
 with the sample L periods older. The older operand of each multiplier is chosen
 by ``tile_index``. Tile 3 reaches back 4 * LAGS - 1 samples. The oldest operand
 belongs to lane 0 of window *n*, sample 8n - (4 * LAGS - 1), which lies in
@@ -247,8 +249,9 @@ window n - ceil((4 * LAGS - 1) / 8), so
 
   D = ceil((4 * LAGS - 1) / 8) = 2 at LAGS 3 and 4, and 3 at LAGS 5.
 
-An invalid window enters the history as zeros with valid 0, so a lag always
-spans exactly L sample periods.
+An invalid window enters the history with valid 0, which keeps it out of every
+product, so a lag always spans exactly L sample periods. At the top it also
+arrives as zeros from stage 4.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +386,10 @@ Clock gating
 ------------
 
 Most of the block's power is in the tiles and the front end, which have work
-only while samples flow. Every root gate is therefore enabled from stage 1's
-valid bit, never from the pin, and stays open for a fixed drain count after the
-last valid window leaves stage 1. A counter in ``clock_control`` reloads on
+only while samples flow. The front-end, histogram and tile gates are therefore
+enabled from stage 1's valid bit, never from the pin, and stay open for a fixed
+drain count after the last valid window leaves stage 1. The snapshot and
+register-bank gates do not see the valid bit and open only for their own work. A counter in ``clock_control`` reloads on
 every valid cycle and counts down, and the enable is the valid bit or a nonzero
 count. The gate's latch passes the edge after a high enable, so the edge that
 moves the first valid window out of stage 1 is always passed.
@@ -394,13 +398,15 @@ moves the first valid window out of stage 1 is always passed.
    :header-rows: 1
 
    * - group
-     - also held open while
+     - held open while
      - drain
    * - front end (stages 2 to 5 and the loops)
-     - a register access to the loops is pending
+     - samples flow, or a register write to the offsets, gains, trims or loop
+       settings is pending
      - 16
    * - histograms (eight lanes and their SRAMs)
-     - the controller clears or scans, or a bin read is pending
+     - samples flow, the controller is not idle (clearing, counting or
+       scanning), or a bin read is pending
      - 16
    * - snapshot buffers
      - a capture runs, or a snapshot read is pending
@@ -409,8 +415,13 @@ moves the first valid window out of stage 1 is always passed.
      - a register access is pending
      - none
    * - tile *i* (one gate each)
-     -
+     - samples flow
      - 32
+
+A loop write also reloads the counter that the front end and the histograms
+share, so both run for 16 cycles after it. Every gate is also held open while
+``rst_n`` is asserted and for the first edge after its release, so the gated
+registers take their reset values on a clock edge.
 
 A drain must last until the last valid window has left every register of the
 group, so that the group's state when the clock stops is the one it would
@@ -420,7 +431,8 @@ stage 1:
 
 - The front end needs 4 edges to carry the following invalid window through
   stages 2 to 5, when ``cs_valid`` falls. The skew loop's lane 7 pair, counted
-  one cycle late, is added at the last of these edges.
+  one cycle late, enters its pending change at the last of these edges and its
+  sum one edge later, which the drain covers.
 - The histograms need 2 edges to reach stage 4, then the read, the pin-edge
   register, the increment and the write. That is 6 edges.
 - Tile *i* takes the window in T0 3 + 2\ *i* edges after it left stage 1. It
@@ -435,11 +447,12 @@ front end and the histograms share one counter, so both take the histograms'
 same edge as the front end's, and tile 0 takes its first valid window three
 edges later.
 
-At idle (``adc_valid`` low, ``cfg_clk`` running) only the input register, the
-register port, the register bank's gate cell, the window controller and clock
-control see a clock, besides the trunk up to the root gates. Synthesis adds its
-own gates to every register with an enable, so the free-running units clock
-only their counters and handshake.
+At idle (``adc_valid`` low, ``cfg_clk`` running, the window controller idle)
+only the input register, the register port, the register bank's gate cell, the
+window controller and clock control see a clock, besides the trunk up to the
+root gates. Synthesis adds its own gate to every enable shared by at least four
+flip-flops, so the free-running units clock little besides their counters,
+their handshake and a few small registers.
 
 Floorplan
 ---------
@@ -497,8 +510,11 @@ The first global routes of the top overflowed in the west half of the north
 strip, which carries the register bank's buses, the tile results and the
 corrected stream to the east edge, while the south strip stayed clear. The
 north strip therefore takes 65% of the height that the SRAM rows and the tile
-row leave, 158.55 um against 85.37 um for the south strip. Together they fill
-the core height, 2 x 136.97 + 729.54 + 158.55 + 85.37 = 1,247.40 um.
+row leave, 158.55 um against 85.37 um for the south strip, and the tile row is
+then rounded up to the row grid, which leaves 157.87 um for the north strip and
+86.05 um for the south strip. Together they fill the core height,
+2 x 136.97 + 729.54 + 157.87 + 86.05 = 1,247.40 um. The floorplan report gives
+the strips before the rounding.
 
 ::
 
@@ -525,6 +541,11 @@ feeds both strips directly. The corrected stream to the conditioner runs east
 along the north strip to the output register at the east edge. Tiles are placed
 R0 with 10.08 um channels, below the specification's 20 um, so each east pin
 meets its neighbour's west pin on the same track.
+
+The flow fixes only the SRAMs, the tiles, the SRAMs' read-data registers, the
+root gates and the clock buffers. The regions in the drawing are where
+timing-driven placement is expected to put the other units, and no region or
+fence holds them there.
 
 Pins
 ~~~~
@@ -609,8 +630,10 @@ specification's 0.6 ns. Adjacent tiles exchange windows flop to flop across a
 to output of a plain flip-flop is about 0.15 ns (the kit's Liberty for
 ``sg13g2_dfrbp_1``), so with 50 ps of hold uncertainty a bare hop tolerates only
 about 0.1 ns of mismatch between neighbours. The matched trunks aim at equal
-arrival, and the tile's west inputs carry a hold margin of their own, set in the
-tile's constraints, so that delay added inside the tile covers the rest.
+arrival, and the tile's flow repairs hold on its west inputs to a margin of
+0.25 ns, so that delay added inside the tile covers the rest. The margin is a
+setting of the tile's flow, not of its constraints, which keep a minimum input
+delay of 0 ns, so sign-off and the tile's timing views do not see it.
 
 Budgets
 -------
@@ -672,8 +695,10 @@ takes 2.0 ns, and the cycle needs 1.05 x (0.5 + 2.0) + 0.25 = 2.9 ns of the
 Each port budget leaves the period less the outside delay and the setup
 uncertainty inside the block, for example 7.518 - 3.75 - 0.225 = 3.54 ns for
 the conditioner outputs, and 20 - 10 - 0.225 = 9.78 ns for the register port.
-Port budgets are counted from the mean clock arrival at the port registers, as
-the sign-off command times them, and it holds those registers near the mean.
+Port budgets are counted from the mean clock arrival over all of the level's
+own registers on that clock, as the sign-off command times them, with the
+register nearest that mean as the constraints' reference pin, and the command
+holds the port registers near the mean.
 Clock insertion delay is therefore not part of any port budget. The port
 registers stand next to their pins (input register and trims on the west edge,
 output register on the east edge, register port on the north edge), so each
