@@ -974,7 +974,7 @@ package esm_model_pkg;
         if (skew_previous_valid)
           skew_sum[7] += (corrected_valid ? previous_signs[7] * signs[0] : 0) - previous_signs[6] * previous_signs[7];
         period = skew_period + (corrected_valid ? 1 : 0);
-        if (corrected_valid && period == (64'sd1 <<< skew_control[7:4])) begin
+        if (corrected_valid && period >= (64'sd1 <<< skew_control[7:4])) begin
           for (int lane = 1; lane < LANES; lane++) begin
             if (skew_sum[lane] > longint'(skew_threshold) && trim[lane] != 0) next_trim[lane] = trim[lane] - 1;
             if (skew_sum[lane] < -longint'(skew_threshold) && trim[lane] != 63) next_trim[lane] = trim[lane] + 1;

@@ -1163,6 +1163,26 @@ module esm_tb;
     for (int lane = 1; lane < LANES; lane++) read(ADDRESS_OFFSET + lane);
   endtask
 
+  // A period shortened below the count already reached ends at the next valid window
+
+  task automatic shorten_skew_period();
+    logic [47:0] trims_before;
+    configure_loops(0, 32'h0000_0091, 16'd4);
+    generator_cycles = 300;
+    wait_stream();
+    read(ADDRESS_TRIM + 3);
+
+    // 300 windows counted against a period of 512, then 32
+    write_register(ADDRESS_SKEW_CONTROL, 32'h0000_0051);
+    trims_before = adc_trim;
+    generator_cycles = 1;
+    wait_stream();
+    if (adc_trim === trims_before) fail("no trim moved at the first window after the period was shortened");
+    generator_cycles = 100;
+    wait_stream();
+    for (int lane = 0; lane < LANES; lane++) read(ADDRESS_TRIM + lane);
+  endtask
+
   // Closed skew loop with a converter that samples later for a larger trim
 
   task automatic run_skew();
@@ -1171,6 +1191,7 @@ module esm_tb;
     power_up();
     converter_skew[3] = 0.25;
     converter_skew[5] = -0.25;
+    shorten_skew_period();
     configure_loops(0, 32'h0000_0081, 16'd24);
     generator_cycles = 14000;
     wait (generator_cycles < 4000);
