@@ -15,7 +15,9 @@ project's own checks in the same run, the four-state runs (xcheck), scan-sim,
 flat-timing (the skew across the compute domain included), final-layout,
 ir-drop and idle-power passed, and insertion-delay failed (see Clock
 insertion delay). The measured figures below come from closing-7 and its
-build unless a figure names another run. The README lists the open misses.
+build unless a figure names another run. closing-8 rebuilt both levels from
+an empty build folder with the same figures, and its run record holds the
+report lines behind the clock figures. The README lists the open misses.
 
 Hand-off views
 --------------
@@ -137,8 +139,8 @@ most 0.03 ns before them at the fast corner. The SRAM clock pins lie within
 the registers' range at both corners.
 
 In closing-3 the earliest sinks were the clock pins of the two snapshot
-SRAMs, the first at 2.192 and 1.044 ns, because the balance had left them
-ahead of the delay buffers of their taps. They set a skew of 1.547 ns at
+SRAMs, the first at 2.192 ns at the slow corner, because the balance had
+left them ahead of the delay buffers of their taps. They set a skew of 1.547 ns at
 the slow corner, over the specification's 0.6 ns. Since closing-4 those
 pins are driven from behind the delay buffers. The flat-timing check of
 closing-7 gives a skew of 0.427 ns at the slow corner and 0.199 ns at the
@@ -231,10 +233,8 @@ For the register port, the host bridge's registers should therefore be
 clocked at the mean arrival of ``cfg_clk`` at the block's 91 ``cfg_clk``
 registers. At the slow corner these registers see the clock 0.393 to
 1.108 ns after the pin, with a mean of 0.980 ns, and at the fast corner
-0.172 to 0.488 ns, with a mean of 0.425 ns. The insertion-delay check
-reports ``cfg_clk`` only in a version later than closing-7's commit, so
-these figures come from that version run again on closing-7's sign-off
-outputs.
+0.172 to 0.488 ns, with a mean of 0.425 ns (the insertion-delay check of
+closing-8).
 
 Resets
 ------

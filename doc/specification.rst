@@ -491,13 +491,13 @@ as at the RTL freeze (see the run records, top-place).
 The tile's die is 680.16 by 729.54 um, 0.496 mm2. Its height is 191 rows of
 3.78 um and a row of margin at each edge, so the tile row is 729.54 um high.
 Its width gives the specification's 52% on the placed tile (52.9% in
-closing-3's placement, 56.9% once routed with the tree and repair).
+closing-8's placement, 56.9% once routed with the tree and repair).
 
 The top's die is 3,829.44 by 1,277.64 um, and its core 3,798.72 by 1,247.40 um
 (4.739 mm2) inside margins of 15.36 and 15.12 um. The width is still the one
 that the SRAM rows set: 4 x 702.83 + 784.48 um of macros, three 40 um gaps and
 the 80 um gap for the register port's pins, 3,797 um in all. With the top's
-logic of closing-3's floorplan (27,727 cells, 0.476 mm2) the utilization is
+logic of closing-8's floorplan (27,727 cells, 0.476 mm2) the utilization is
 
   (0.476 + 0.956) / (4.739 - 4 x 0.496) = 1.432 / 2.755 = 52.0%
 

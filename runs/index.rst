@@ -584,8 +584,8 @@ utilization follows the specification's definition for each level.
    * - top-balance-step-1
      - ``esm_sampler``
      - ECO stage of commit 2a015d5 (branch ``balance-step``, not in the
-       repository: the balance at each part's measured buffer delay) on closing-7's first route;
-       ECO database: registers 3.231 to 3.457 ns, tile pins 2.172 to
+       repository: the balance at each part's measured buffer delay) on
+       closing-7's first route; ECO database: registers 3.231 to 3.457 ns, tile pins 2.172 to
        2.268 ns, latest 3.564 ns (closing-7's ECO database: 3.558, 2.322,
        3.618 ns); then ECO rounds (round 3 kept) and final stage: setup
        +0.081 ns, hold +0.081 ns, tile pins 2.192 to 2.279 ns, latest
@@ -597,3 +597,28 @@ utilization follows the specification's definition for each level.
      -
      -
      - :doc:`top-balance-step-1`
+   * - closing-8 (tile)
+     - ``esm_tile``
+     - ``make signoff`` from an empty build folder at commit 52890bb:
+       synthesis to GDS and views, SIGNOFF PASS (28 checks), figures as
+       closing-3's and closing-7's
+     - +0.229
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 275,555, 56.9%
+     - :doc:`closing-8`
+   * - closing-8 (top)
+     - ``esm_sampler``
+     - ``make signoff`` from an empty build folder at commit 52890bb:
+       every stage, ECO rounds (round 3 kept), SIGNOFF PASS (30 checks),
+       own checks pass but insertion delay (3.886 ns), hand-off; every
+       figure compared equal to closing-7's, in 5 h 12 min at 8 threads
+     - +0.223
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 670,281
+     - :doc:`closing-8`

@@ -18,9 +18,11 @@ interleaved stream at lags 0 to 15. It is hardened in two levels: the top
 The design is not signed off, because one target of the specification is
 missed: the clock insertion delay is 3.886 ns against the 3.0 ns budget for
 the chip. Every other target is met in the last closing run, closing-7
-(commit cbfe16e), as its checks measure it. Under the only supply feed that
-the LEF allows, the top's share of the IR drop is exceeded (see the known
-limitations). The closing run gave:
+(commit cbfe16e), as its checks measure it, and closing-8 (commit 52890bb)
+gave the same figures, where compared, in a `make signoff` from an empty
+build folder. Under
+the only supply feed that the LEF allows, the top's share of the IR drop is
+exceeded (see the known limitations). Both runs gave:
 
 - `esm_tile`: **SIGNOFF PASS**, 28 checks. Setup +0.229 ns, hold +0.110 ns.
 - `esm_sampler`: **SIGNOFF PASS**, 30 checks. Setup +0.223 ns at the slow
@@ -41,15 +43,18 @@ closing-6). The repository carries no git tags for them.
 | closing-3 | 4209c9d | an empty build folder | both levels to GDS; the tile's synthesis, layout and views, and the top's synthesis, floorplan and placement, are reused by every later run |
 | top-cts-4 | 6be1c78 | closing-3's placement | the top's tree stage, route and ECO stage |
 | closing-7 | cbfe16e | top-cts-4's ECO stage and closing-3's tile, whose stage inputs hash the same at cbfe16e | ECO rounds, sizing and final stage of the top, sign-off of both levels, own checks, hand-off views |
+| closing-8 | 52890bb | an empty build folder in a fresh clone, stage inputs as at cbfe16e | every stage of both levels, sign-off, own checks and hand-off views, with closing-3's tile and closing-7's top figures at every stage compared |
 
 A stage is reused only when the hash of its inputs (scripts, settings, kit
-files, tool versions and the previous stage's hash) is unchanged. No run
-from an empty build folder exists after closing-3, because such a run takes
-about seven hours at 8 threads.
+files, tool versions and the previous stage's hash) is unchanged. closing-8
+rebuilt everything from an empty build folder in 5 h 12 min at 8 threads,
+so the figures of closing-7 stand on a clean checkout.
 
 ## Targets and results
 
 Figures come from closing-7 unless the last column names another run.
+closing-8 gave the same figures from an empty build folder at every point
+that its run record compares.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner
 for hold, with 5% OCV, 225 ps setup and 50 ps hold uncertainty, on
 extracted parasitics.
@@ -102,8 +107,6 @@ Known limitations, each with its record:
   block has no metal fill while its LEF blocks every layer.
 - The hand-off Liberty's clock tree attributes do not give the measured
   latest arrival, and no scan DEF is handed over (integration notes).
-- No run from an empty build folder exists after closing-3; closing-7
-  reused stages whose inputs hash the same.
 - Design review cases 14 and 15 (root-gate enables, cross-die histogram
   compares) are met by repair rather than at their cause.
 
