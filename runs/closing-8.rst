@@ -183,6 +183,11 @@ flat-timing checks. Their report lines in closing-8:
    min_clock_tree_path  cell_rise 2.21280 (1.50712)  cell_fall 3.05632 (1.42775)
    max_clock_tree_path  cell_rise 2.35295 (1.15718)  cell_fall 2.20539 (1.10118)
 
+The layout pictures that the final stages drew from the GDS
+(``esm_sampler_final.png`` and ``esm_tile_final.png`` in ``runs/images``,
+the README's picture among them) are byte for byte the files committed from
+closing-7, so they stand for closing-8 too.
+
 Not run
 -------
 

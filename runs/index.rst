@@ -622,3 +622,16 @@ utilization follows the specification's definition for each level.
      - 0
      - 670,281
      - :doc:`closing-8`
+   * - bench-skew-period-1
+     - both
+     - function checks (lock, design, bench, coverage, mutants) with the
+       model's skew period ended at 2^N or past it and the skew run's new
+       first step: pass at both levels; the old model fails the skew run
+       with 21 mismatches
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-skew-period-1`
