@@ -1084,6 +1084,14 @@ module esm_tb;
     end
   end
 
+  task automatic check_gains(logic [11:0] expected);
+    logic [31:0] value;
+    for (int lane = 1; lane < LANES; lane++) begin
+      read_register(ADDRESS_GAIN + lane, value);
+      if (value[11:0] !== expected) fail($sformatf("lane %0d gain %03h, expected %03h at its clamp", lane, value[11:0], expected));
+    end
+  endtask
+
   task automatic run_lms();
     real offsets[LANES] = '{0.0, 5.0, -4.0, 2.5, -6.0, 3.0, -1.5, 4.0};
     real gains[LANES] = '{1.0, 1.03, 0.97, 1.10, 0.98, 0.90, 1.02, 0.99};
@@ -1161,6 +1169,33 @@ module esm_tb;
     present({{7{8'h7F}}, 8'h80}, 1);
     wait_stream();
     for (int lane = 1; lane < LANES; lane++) read(ADDRESS_OFFSET + lane);
+
+    // Gains driven into both clamps, then one step of 1 back from each.
+    // Lanes 1 to 7 read 16 against 127 on lane 0, which raises their gains, and
+    // 127 against 0, which lowers them. Steps of 2^8 carry out of the integrator's
+    // top bit from 0xFFF, and steps of 2^15 borrow past zero from below 0x080.
+    write_register(ADDRESS_OFFSET, 32'h000);
+    write_register(ADDRESS_GAIN, 32'h800);
+    for (int lane = 1; lane < LANES; lane++) write_register(ADDRESS_OFFSET + lane, 32'h000);
+    configure_loops(32'h0080_0002, 0, 0);
+    for (int lane = 1; lane < LANES; lane++) write_register(ADDRESS_GAIN + lane, 32'hFF8 + lane);
+    repeat (8) present({{7{8'h10}}, 8'h7F}, 1);
+    wait_stream();
+    check_gains(12'hFFF);
+    configure_loops(32'h0000_0002, 0, 0);
+    present({{7{8'h10}}, 8'h00}, 1);
+    wait_stream();
+    check_gains(12'hFFF);
+
+    configure_loops(32'h00F0_0002, 0, 0);
+    for (int lane = 1; lane < LANES; lane++) write_register(ADDRESS_GAIN + lane, 32'h040 + 32 * lane);
+    repeat (4) present({{7{8'h7F}}, 8'h00}, 1);
+    wait_stream();
+    check_gains(12'h000);
+    configure_loops(32'h0000_0002, 0, 0);
+    present({{7{8'h7F}}, 8'h7F}, 1);
+    wait_stream();
+    check_gains(12'h000);
   endtask
 
   // A period shortened below the count already reached ends at the next valid window
