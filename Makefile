@@ -130,7 +130,8 @@ include flow/checks.mk
 # through placement with its floorplan, supply and early sign-off checks; the
 # top's constraints on its synthesized netlist; the top through placement on
 # the placed tile's views, with its floorplan, supply and early sign-off
-# checks; the four-state run of the RTL. The top is placed in a folder of its
+# checks; the four-state run of the RTL; the strict antenna check on its two
+# small test layouts. The top is placed in a folder of its
 # own, so that a full build's floorplan and placement are kept. The placed
 # tile's views have no place in the top's sign-off configuration, so the
 # early run there does not judge paths into the tiles.
@@ -146,6 +147,7 @@ ci:
 	$(MAKE) top TILE_VIEW_SOURCE=place BUILD=build/ci/esm_sampler
 	CHECK_DATABASE=build/ci/esm_sampler/3_place.odb $(OPENROAD) scripts/check_supply.tcl
 	$(MAKE) xcheck
+	$(MAKE) antenna-strict-selftest
 
 .PHONY: ci signoff
 

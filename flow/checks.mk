@@ -1,6 +1,6 @@
 # The project's own checks, for the targets that sign-off does not measure
 
-.PHONY: own-checks xcheck xcheck-final scan-sim flat-timing insertion-delay final-layout final-layout-top ir-drop ir-end-feed idle-power
+.PHONY: own-checks xcheck xcheck-final scan-sim flat-timing insertion-delay final-layout final-layout-top ir-drop ir-end-feed idle-power antenna-strict antenna-strict-selftest
 
 CHECKS = build/checks
 CHECK_THREADS = 4
@@ -27,7 +27,7 @@ FAST_CHECK_LIBERTY = $(call check_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
 TYPICAL_CHECK_LIBERTY = $(call check_liberty,typ_1p20V_25C,typ_1p20V_25C)
 
 # Everything below, in one go
-own_checks = xcheck xcheck-final scan-sim flat-timing insertion-delay final-layout ir-drop idle-power
+own_checks = xcheck xcheck-final scan-sim flat-timing insertion-delay final-layout ir-drop idle-power antenna-strict
 
 own-checks:
 	@status=0; \
@@ -229,4 +229,71 @@ idle-power:
 	@status=0; \
 	$(call power_run,typ_1p20V_25C,$(TYPICAL_CHECK_LIBERTY)) \
 	$(call power_run,slow_1p08V_125C,$(SLOW_CHECK_LIBERTY)) \
+	exit $$status
+
+# Strict antenna check of a final GDS
+# The kit's antenna deck counts a driver or diode that only a higher metal
+# joins, so it passes most faults at macro pins. The script copies the deck
+# under ANTENNA_OUT with the change that counts a driver or diode only from
+# the layer that joins it, and fails on any item. On the top this takes over
+# half an hour.
+ANTENNA_GDS ?= build/esm_sampler/6_final.gds
+ANTENNA_TOP ?= esm_sampler
+ANTENNA_OUT ?= $(CHECKS)/antenna_strict
+ANTENNA_TIMEOUT ?= 10800
+
+antenna-strict:
+	@$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_GDS) $(ANTENNA_TOP) $(ANTENNA_OUT) $(CHECK_THREADS) $(ANTENNA_TIMEOUT)
+
+# The strict check on three small layouts: a gate under large Metal1 and
+# Metal2 plates must fail on its antenna ratio, the same gate with a diode
+# on Metal1 must pass, and with the diode joined only on Metal2 it must fail
+# on Metal1. A missing GDS, an unknown top cell and a run
+# over its time-out must fail as errors, not as violations.
+ANTENNA_SELFTEST = $(CHECKS)/antenna_strict_selftest
+antenna_selftest_run = $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_SELFTEST)/$(1).gds \
+    ANTENNA_TOP=$(2) ANTENNA_OUT=$(ANTENNA_SELFTEST)/$(3) > $(ANTENNA_SELFTEST)/$(3).log 2>&1
+
+antenna-strict-selftest:
+	@mkdir -p $(ANTENNA_SELFTEST)
+	@start=$$(date +%s); \
+	for variant in bad good late; do \
+	    $(PYTHON_EXE) tests/cases/antenna_layout.py $$variant $(ANTENNA_SELFTEST)/$$variant.gds antenna_$$variant \
+	        || { echo "FAIL antenna-strict-selftest: no $$variant layout"; exit 1; }; \
+	done; \
+	status=0; \
+	if $(call antenna_selftest_run,bad,antenna_bad,bad); then \
+	    echo "FAIL antenna-strict-selftest: the bad layout passed"; status=1; \
+	elif ! tail -1 $(ANTENNA_SELFTEST)/bad/report.txt | grep -q "^FAIL antenna-strict: [1-9][0-9]* violations$$" \
+	    || ! grep -q "^Ant.b_Metal1 ratio " $(ANTENNA_SELFTEST)/bad/report.txt; then \
+	    echo "FAIL antenna-strict-selftest: the bad layout failed without an Ant.b_Metal1 violation"; status=1; \
+	fi; \
+	grep -h "^Ant\\|^FAIL\\|^PASS" $(ANTENNA_SELFTEST)/bad/report.txt | sed 's/^/bad: /'; \
+	if $(call antenna_selftest_run,late,antenna_late,late) \
+	    || ! grep -q "^Ant.b_Metal1 ratio " $(ANTENNA_SELFTEST)/late/report.txt; then \
+	    echo "FAIL antenna-strict-selftest: the layout with a diode joined only on Metal2 passed Metal1"; status=1; \
+	fi; \
+	grep -h "^Ant.b_Metal1\\|^FAIL\\|^PASS" $(ANTENNA_SELFTEST)/late/report.txt | sed 's/^/late: /'; \
+	if ! $(call antenna_selftest_run,good,antenna_good,good) \
+	    || [ "$$(tail -1 $(ANTENNA_SELFTEST)/good/report.txt)" != "PASS antenna-strict" ]; then \
+	    echo "FAIL antenna-strict-selftest: the good layout did not pass"; status=1; \
+	fi; \
+	sed 's/^/good: /' $(ANTENNA_SELFTEST)/good/report.txt; \
+	for case in "missing nothing.gds" "unknown_top bad.gds"; do \
+	    set -- $$case; \
+	    if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_SELFTEST)/$$2 ANTENNA_TOP=no_such_cell \
+	        ANTENNA_OUT=$(ANTENNA_SELFTEST)/$$1 > $(ANTENNA_SELFTEST)/$$1.log 2>&1 \
+	        || tail -1 $(ANTENNA_SELFTEST)/$$1/report.txt | grep -q "violations$$\\|^PASS"; then \
+	        echo "FAIL antenna-strict-selftest: the $$1 case did not fail as an error"; status=1; \
+	    fi; \
+	    echo "$$1: $$(tail -1 $(ANTENNA_SELFTEST)/$$1/report.txt)"; \
+	done; \
+	if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_SELFTEST)/bad.gds ANTENNA_TOP=antenna_bad \
+	    ANTENNA_OUT=$(ANTENNA_SELFTEST)/timeout ANTENNA_TIMEOUT=0.1 > $(ANTENNA_SELFTEST)/timeout.log 2>&1 \
+	    || ! tail -1 $(ANTENNA_SELFTEST)/timeout/report.txt | grep -q "did not finish"; then \
+	    echo "FAIL antenna-strict-selftest: the timeout case did not fail as an error"; status=1; \
+	fi; \
+	echo "timeout: $$(tail -1 $(ANTENNA_SELFTEST)/timeout/report.txt)"; \
+	echo "antenna-strict-selftest: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status = 0 ]; then echo "PASS antenna-strict-selftest"; fi; \
 	exit $$status
