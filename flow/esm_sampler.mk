@@ -63,7 +63,7 @@ top-cts: top-place
 
 top-global-route: top-cts
 	@$(STAGE) $(BUILD)/5_1_grt.odb \
-	    "$(BUILD)/4_cts.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/global_route.tcl $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
+	    "$(BUILD)/4_cts.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/global_route.tcl flow/esm_sampler/diodes.tcl $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
 	    "$(platform_settings) $(global_route_settings) TOOL_VERSIONS" \
 	    $(OPENROAD) flow/esm_sampler/global_route.tcl
 
@@ -79,7 +79,7 @@ include flow/esm_sampler/eco.mk
 
 top-eco: top-route
 	@$(STAGE) $(BUILD)/5_3_eco.odb \
-	    "$(BUILD)/5_2_route.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/eco_extract.tcl flow/esm_sampler/eco.tcl flow/esm_sampler/eco.mk $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES)" \
+	    "$(BUILD)/5_2_route.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/eco_extract.tcl flow/esm_sampler/eco.tcl flow/esm_sampler/diodes.tcl flow/esm_sampler/eco.mk $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES)" \
 	    "$(platform_settings) $(eco_settings) TOOL_VERSIONS" \
 	    sh -c "$(OPENROAD) flow/esm_sampler/eco_extract.tcl && $(OPENROAD) flow/esm_sampler/eco.tcl"
 
@@ -89,7 +89,7 @@ include flow/esm_sampler/eco_route.mk
 
 top-eco-route: top-eco
 	@$(STAGE) $(BUILD)/5_4_eco_route.odb \
-	    "$(BUILD)/5_3_eco.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/eco_common.tcl flow/esm_sampler/eco_route.tcl flow/esm_sampler/extract.tcl flow/esm_sampler/eco_route.mk $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES)" \
+	    "$(BUILD)/5_3_eco.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/eco_common.tcl flow/esm_sampler/eco_route.tcl flow/esm_sampler/diodes.tcl flow/esm_sampler/extract.tcl flow/esm_sampler/eco_route.mk $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES)" \
 	    "$(platform_settings) $(eco_route_settings) TOOL_VERSIONS" \
 	    $(OPENROAD) flow/esm_sampler/eco_route.tcl
 

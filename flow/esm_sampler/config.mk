@@ -2,7 +2,7 @@
 
 export DESIGN = esm_sampler
 export SDC_FILE = constraints/esm_sampler.sdc
-export THREADS = 8
+export THREADS = 12
 
 # Macro views
 # The tile is a hard macro at this level: synthesis sees it and the SRAMs as

@@ -8,6 +8,7 @@ source flow/tree.tcl
 source flow/esm_sampler/views.tcl
 source flow/esm_sampler/net_names.tcl
 source flow/esm_sampler/clock_tree.tcl
+source flow/esm_sampler/diodes.tcl
 
 read_db $build/5_1_grt.odb
 read_tree_constraints
@@ -158,6 +159,9 @@ repair_design
 # the global route stopped on a net whose route no longer reached one of its
 # pins (GRT-0703) and left a buffer with its input unconnected (the closing
 # run, sign-off's structure check).
+
+# Diodes for the macro pins whose nets the tree and repair split
+macro_edge_diodes eco
 detailed_placement
 check_placement -verbose
 

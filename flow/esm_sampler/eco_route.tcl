@@ -4,6 +4,7 @@ source flow/tree.tcl
 source flow/esm_sampler/views.tcl
 source flow/esm_sampler/net_names.tcl
 source flow/esm_sampler/eco_common.tcl
+source flow/esm_sampler/diodes.tcl
 
 read_db $build/5_3_eco.odb
 read_tree_constraints
@@ -204,6 +205,9 @@ while {$round < $::env(ECO_ROUTE_ROUNDS)} {
         puts $summary "$round stopped in repair: $message"
         break
     }
+
+    # Diodes for the macro pins whose nets repair split
+    macro_edge_diodes eco_round$round
 
     # Placement of new and resized cells only
     # Every other placed cell is locked while the placer runs, so that no

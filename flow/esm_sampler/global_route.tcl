@@ -1,57 +1,16 @@
-# Top global route: tile-edge diodes, routing, repair and antennas
+# Top global route: macro-edge diodes, routing, repair and antennas
 source flow/load.tcl
 source flow/tree.tcl
 source flow/esm_sampler/views.tcl
 source flow/esm_sampler/clock_tree.tcl
+source flow/esm_sampler/diodes.tcl
 
 read_db $build/4_cts.odb
 read_tree_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYER_RANGE) -clock $::env(CLOCK_LAYER_RANGE)
 
-# Diodes at the tile edges
-# The tile's abstract has no antenna figures, so a net across its edge can
-# break the rule in the GDS while check_antennas passes. A diode is placed
-# beside each tile input and beside each gate that a tile output drives.
-# Nets from one tile to the next cross only the 10 um channel and meet the
-# diodes that the tile keeps at its own inputs, so they get none here.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-set tiles [lmap name {u_tile0 u_tile1 u_tile2 u_tile3} {$block findInst $name}]
-
-proc add_diode {net x y} {
-    set block [ord::get_db_block]
-    set diode [odb::dbInst_create $block $::diode_master tile_diode_[incr ::diodes]]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-}
-
-set diodes 0
-foreach tile $tiles {
-    foreach iterm [$tile getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        set tile_only 1
-        foreach other [$net getITerms] {
-            if {[$other getInst] ni $tiles} {
-                set tile_only 0
-            }
-        }
-        if {$tile_only} continue
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [$load getInst] ni $tiles} {
-                    lassign [[$load getInst] getLocation] x y
-                    add_diode $net $x $y
-                }
-            }
-        }
-    }
-}
-puts "Placed $diodes diodes at the tile edges"
+# Diodes at the macro edges
+macro_edge_diodes grt
 global_connect
 detailed_placement
 
@@ -82,6 +41,8 @@ repair_design
 repair_timing -setup -setup_margin 0 -max_passes $::env(GLOBAL_ROUTE_SETUP_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
+macro_edge_diodes grt_repair
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 
