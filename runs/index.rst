@@ -635,3 +635,15 @@ utilization follows the specification's definition for each level.
      -
      -
      - :doc:`bench-skew-period-1`
+   * - bench-gain-clamp-1
+     - ``esm_sampler``
+     - function checks with the lms run's new last step, which drives the
+       lane gains into both clamps: pass at both levels; the gain overflow
+       mutant with ``&`` for ``|`` fails the lms run with 21 mismatches
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-gain-clamp-1`

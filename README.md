@@ -17,7 +17,8 @@ interleaved stream at lags 0 to 15. It is hardened in two levels: the top
 
 The design is not signed off, because one target of the specification is
 missed: the clock insertion delay is 3.886 ns against the 3.0 ns budget for
-the chip. Every other target is met in the last closing run, closing-7
+the chip. The layout below also breaks the kit's antenna rule on one net
+(see the next paragraph). Every other target is met in the last closing run, closing-7
 (commit cbfe16e), as its checks measure it, and closing-8 (commit 52890bb)
 gave the same figures, where compared, in a `make signoff` from an empty
 build folder. Under
@@ -29,12 +30,22 @@ exceeded (see the known limitations). Both runs gave:
   corner, hold +0.099 ns at the fast corner.
 - The project's own checks: the four-state runs, the scan shift through every
   chain, flat timing, the final layout checks, the summed IR drop and the idle
-  power pass. The insertion-delay check fails.
+  power pass. The insertion-delay check fails. The strict antenna check did
+  not exist then.
 
 Release 1.3 is commit 747a6f3, on closing-7's outputs (the release record
 *release-1.3*). The earlier releases are commits 4aceb98 (release-1.0, on
 closing-1), 70ac3c1 (release-1.1, on closing-3) and 0198f64 (release-1.2, on
 closing-6). The repository carries no git tags for them.
+
+The top's flow at this commit gives every SRAM input a diode of its own
+and keeps the diodes at the macro edges through repair and the ECO rounds.
+The strict antenna check (`make antenna-strict`) found one SRAM address net
+of the closing-8 layout at a cumulative ratio of 234 on Metal4 against the
+limit of 200, which neither the sign-off command nor the kit's antenna deck
+shows. The layout figures on this page are closing-7's, from the flow
+without those diodes, and the flow at this commit has not yet been run
+through sign-off.
 
 ## Runs behind the figures
 
@@ -75,7 +86,7 @@ extracted parasitics.
 | tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-7 (cbfe16e), final-layout |
 | TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-7 (cbfe16e), final-layout |
 | planned cells | tile 17,000, top 14,000 | tile 16,721 synthesized; top 35,899 synthesized (buffers and ties included) | closing-3 (4209c9d) |
-| DRC and LVS | clean | tile and top clean, the top with tiles and SRAMs as black boxes and without density rules | closing-7 (cbfe16e) |
+| DRC and LVS | clean | tile and top clean, the top with tiles and SRAMs as black boxes and without density rules; the strict antenna check finds one SRAM address net at 234 against 200 on Metal4 | closing-7 (cbfe16e); the antenna figure on closing-8's layout, which equals closing-7's |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 90.9%, mutants 93% and 90% (90% and 85% by its own bench alone, the figures a release counts); top 100% and 98.3%, mutants 93% and 85% | closing-7 (cbfe16e) |
 | static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all, with the top fed along its TopMetal2 straps | closing-7 (cbfe16e), ir-drop |
 | idle power, standard cells | at most 15% of full load | 7.5% at the typical corner (13.225 mW against 177.390 mW), 7.4% at the slow corner (10.718 mW against 145.419 mW) | closing-7 (cbfe16e), idle-power |
@@ -98,6 +109,10 @@ the project's own check:
 | next | the balance at each part's measured buffer delay, tried on a branch that did not land (its change is described in run record *top-balance-step-1*): through its final stage the tile pins read 2.192 to 2.279 ns against closing-7's 2.260 to 2.366 ns, an estimated 3.80 ns at the tiles' registers, with no sign-off run yet (run record *top-balance-step-1*) |
 
 Known limitations, each with its record:
+
+- The layout of closing-7 and closing-8 fails the strict antenna check on
+  one SRAM address net (234 against 200 on Metal4). The flow's fix has
+  not been through a full run yet, so no top layout has passed that check.
 
 - Fed only at the ends of its TopMetal2 straps, which is all that the LEF
   allows, the top's VDD drops 2.14% (closing-7), over its 2.0% share. With
@@ -145,8 +160,9 @@ levels, the tile's flow through placement with its floorplan, supply and
 early sign-off checks, the top's synthesis with an early sign-off run on its
 constraints, the top's placement on views of the placed tile with its
 floorplan, supply and early sign-off checks (paths into the tiles are not
-judged there), and a four-state simulation of the RTL. It takes about 20
-minutes at 8 threads.
+judged there), a four-state simulation of the RTL, and the strict antenna
+check on three small test layouts, which must fail, pass and fail. It takes
+about 20 minutes at 8 threads.
 
 Other targets:
 
@@ -158,6 +174,7 @@ Other targets:
 | `make own-checks` | the project's checks of targets that the sign-off command does not measure |
 | `make DESIGN=esm_sampler top-final` | top to GDS: regional clock taps, routing, the ECO on extracted parasitics, repair rounds on the ECO's routed wires, sizing on the kept round's wires, final stage |
 | `make handoff` | hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, and a manifest of each level |
+| `make antenna-strict` | the kit's antenna deck, changed to count a driver or diode only from the metal that joins it, on the top's final GDS (`ANTENNA_GDS`, `ANTENNA_TOP` for another layout); over half an hour on the top |
 | `make ir-end-feed` | the top's static IR drop fed along its TopMetal2 straps and at their ends only, a probe for the integration notes |
 | `make pin-table` | the top's pin table in the integration notes, from its LEF view |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views; a failing step does not stop the rest, and the target fails at the end |
