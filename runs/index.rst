@@ -647,3 +647,29 @@ utilization follows the specification's definition for each level.
      -
      -
      - :doc:`bench-gain-clamp-1`
+   * - closing-9 (tile)
+     - ``esm_tile``
+     - ``make signoff`` from an empty build folder at commit 5e2b847:
+       synthesis to GDS and views, SIGNOFF PASS (28 checks), figures as
+       closing-8's
+     - +0.229
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 275,555, 56.9%
+     - :doc:`closing-9`
+   * - closing-9 (top)
+     - ``esm_sampler``
+     - ``make signoff`` from an empty build folder at commit 5e2b847, the
+       top at 12 threads with diodes at every SRAM input: ECO rounds
+       (round 3 kept), SIGNOFF PASS (30 checks), own checks pass but
+       insertion delay (3.607 ns) and the strict antenna check (one net at
+       200.2 against 200), hand-off
+     - +0.223
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 673,536
+     - :doc:`closing-9`

@@ -15,81 +15,76 @@ interleaved stream at lags 0 to 15. It is hardened in two levels: the top
 
 ## Status
 
-The design is not signed off, because one target of the specification is
-missed: the clock insertion delay is 3.886 ns against the 3.0 ns budget for
-the chip. The layout below also breaks the kit's antenna rule on one net
-(see the next paragraph). Every other target is met in the last closing run, closing-7
-(commit cbfe16e), as its checks measure it, and closing-8 (commit 52890bb)
-gave the same figures, where compared, in a `make signoff` from an empty
-build folder. Under
+The design is not signed off. One target of the specification is missed:
+the clock insertion delay is 3.607 ns against the 3.0 ns budget for the
+chip. One net breaks the kit's antenna rule by a small margin: the strict
+antenna check reads a ratio of 200.2 against 200 at one gate input. Every
+other target is met in the last closing run, closing-9 (commit 5e2b847), a
+`make signoff` from an empty build folder, as its checks measure it. Under
 the only supply feed that the LEF allows, the top's share of the IR drop is
-exceeded (see the known limitations). Both runs gave:
+exceeded (see the known limitations). closing-9 gave:
 
 - `esm_tile`: **SIGNOFF PASS**, 28 checks. Setup +0.229 ns, hold +0.110 ns.
 - `esm_sampler`: **SIGNOFF PASS**, 30 checks. Setup +0.223 ns at the slow
-  corner, hold +0.099 ns at the fast corner.
+  corner, hold +0.104 ns at the fast corner.
 - The project's own checks: the four-state runs, the scan shift through every
   chain, flat timing, the final layout checks, the summed IR drop and the idle
-  power pass. The insertion-delay check fails. The strict antenna check did
-  not exist then.
+  power pass. The insertion-delay and strict antenna checks fail.
+
+closing-9 is the first run with a diode at every SRAM input. The layout of
+closing-7 and closing-8 broke the antenna rule on an SRAM address net (a
+cumulative ratio of 234 on Metal4 against 200), which neither the sign-off
+command, `check_antennas` nor the kit's antenna deck shows. The strict
+antenna check (`make antenna-strict`) counts a driver or diode only from the
+metal that joins it, and finds no fault at a macro edge in closing-9.
 
 Release 1.3 is commit 747a6f3, on closing-7's outputs (the release record
 *release-1.3*). The earlier releases are commits 4aceb98 (release-1.0, on
 closing-1), 70ac3c1 (release-1.1, on closing-3) and 0198f64 (release-1.2, on
 closing-6). The repository carries no git tags for them.
 
-The top's flow at this commit gives every SRAM input a diode of its own
-and keeps the diodes at the macro edges through repair and the ECO rounds.
-The strict antenna check (`make antenna-strict`) found one SRAM address net
-of the closing-8 layout at a cumulative ratio of 234 on Metal4 against the
-limit of 200, which neither the sign-off command nor the kit's antenna deck
-shows. The layout figures on this page are closing-7's, from the flow
-without those diodes, and the flow at this commit has not yet been run
-through sign-off.
-
 ## Runs behind the figures
 
 | run | commit | started from | result |
 |---|---|---|---|
-| closing-3 | 4209c9d | an empty build folder | both levels to GDS; the tile's synthesis, layout and views, and the top's synthesis, floorplan and placement, are reused by every later run |
+| closing-3 | 4209c9d | an empty build folder | both levels to GDS; the tile's figures, and the top's floorplan, come from it |
 | top-cts-4 | 6be1c78 | closing-3's placement | the top's tree stage, route and ECO stage |
 | closing-7 | cbfe16e | top-cts-4's ECO stage and closing-3's tile, whose stage inputs hash the same at cbfe16e | ECO rounds, sizing and final stage of the top, sign-off of both levels, own checks, hand-off views |
-| closing-8 | 52890bb | an empty build folder in a fresh clone, stage inputs as at cbfe16e | every stage of both levels, sign-off, own checks and hand-off views, with closing-3's tile and closing-7's top figures at every stage compared |
+| closing-8 | 52890bb | an empty build folder in a fresh clone, stage inputs as at cbfe16e | every stage of both levels, with closing-7's figures at every stage compared |
+| closing-9 | 5e2b847 | an empty build folder | every stage of both levels, the top at 12 threads with diodes at every SRAM input, sign-off, own checks and hand-off views |
 
 A stage is reused only when the hash of its inputs (scripts, settings, kit
-files, tool versions and the previous stage's hash) is unchanged. closing-8
-rebuilt everything from an empty build folder in 5 h 12 min at 8 threads,
-so the figures of closing-7 stand on a clean checkout.
+files, tool versions and the previous stage's hash) is unchanged. closing-9
+built both levels, signed them off and ran the own checks in 3 h 10 min of
+run time (the tile at 8 threads, the top at 12).
 
 ## Targets and results
 
-Figures come from closing-7 unless the last column names another run.
-closing-8 gave the same figures from an empty build folder at every point
-that its run record compares.
+Figures come from closing-9 unless the last column names another run.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner
 for hold, with 5% OCV, 225 ps setup and 50 ps hold uncertainty, on
 extracted parasitics.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 7.518 ns (133 MHz) | sign-off: setup +0.229 ns, hold +0.110 ns; kit Liberty (flow's final stage): setup +0.017 ns, hold +0.095 ns | closing-7 (cbfe16e) |
-| compute clock, top | 7.518 ns (133 MHz) | sign-off: setup +0.223 ns, hold +0.099 ns, every corner and mode met; kit Liberty (flow's final stage): setup +0.100 ns, hold +0.075 ns | closing-7 (cbfe16e) |
-| flat timing across tile boundaries | setup and hold met | setup +0.023 ns, hold +0.191 ns slow and +0.075 ns fast (kit Liberty); every tile boundary met in both modes | closing-7 (cbfe16e), flat-timing |
-| clock skew across the compute domain, tile registers and SRAM pins included | at most 0.6 ns | 0.427 ns slow (registers of both levels and SRAM pins 3.459 to 3.886 ns), 0.199 ns fast | closing-7 (cbfe16e), flat-timing |
-| clock insertion delay (budget for the chip) | at most 3.0 ns | **3.886 ns** at the slow corner (u_tile3 registers), top registers 3.520 to 3.829 ns, SRAM pins 3.533 to 3.708 ns; 1.833 ns fast | closing-7 (cbfe16e), insertion-delay |
-| sustained sample rate | at least 1064 MS/s | 1064.1 MS/s | closing-7 (cbfe16e), bench |
-| latency, ADC input to corrected output | at most 5 cycles | 5 cycles | closing-7 (cbfe16e), bench |
+| compute clock, tile | 7.518 ns (133 MHz) | sign-off: setup +0.229 ns, hold +0.110 ns; kit Liberty (flow's final stage): setup +0.017 ns, hold +0.095 ns | closing-9 (5e2b847) |
+| compute clock, top | 7.518 ns (133 MHz) | sign-off: setup +0.223 ns, hold +0.104 ns, every corner and mode met; kit Liberty (flow's final stage): setup +0.138 ns, hold +0.080 ns | closing-9 (5e2b847) |
+| flat timing across tile boundaries | setup and hold met | setup +0.023 ns, hold +0.220 ns slow and +0.080 ns fast (kit Liberty); every tile boundary met in both modes | closing-9 (5e2b847), flat-timing |
+| clock skew across the compute domain, tile registers and SRAM pins included | at most 0.6 ns | 0.419 ns slow (registers of both levels and SRAM pins 3.189 to 3.607 ns), 0.219 ns fast | closing-9 (5e2b847), flat-timing |
+| clock insertion delay (budget for the chip) | at most 3.0 ns | **3.607 ns** at the slow corner (a top register), top registers 3.280 to 3.607 ns, tile registers 3.189 to 3.605 ns, SRAM pins 3.295 to 3.514 ns; 1.725 ns fast | closing-9 (5e2b847), insertion-delay |
+| sustained sample rate | at least 1064 MS/s | 1064.1 MS/s | closing-9 (5e2b847), bench |
+| latency, ADC input to corrected output | at most 5 cycles | 5 cycles | closing-9 (5e2b847), bench |
 | outline | top at most 4,892,700 um2, tile at most 496,300 um2 | top 3,829.44 x 1,277.64 um (4,892,646 um2), tile 680.16 x 729.54 um (496,204 um2) | closing-3 (4209c9d) |
 | tile utilization | 52% | 52.9% placed, 56.9% routed with the tree and repair | closing-3 (4209c9d) |
-| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 52.0% at the floorplan, 59.1% routed with the tree, repair and ECO (670,281 um2 of cells) | closing-3 (4209c9d, floorplan), closing-7 (cbfe16e) |
-| channels between tiles | at most 20 um | 10.08 um | closing-7 (cbfe16e), final-layout |
-| tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-7 (cbfe16e), final-layout |
-| TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-7 (cbfe16e), final-layout |
+| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 52.0% at the floorplan, 59.2% routed with the tree, repair and ECO (673,536 um2 of cells) | closing-9 (5e2b847) |
+| channels between tiles | at most 20 um | 10.08 um | closing-9 (5e2b847), final-layout |
+| tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-9 (5e2b847), final-layout |
+| TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-9 (5e2b847), final-layout |
 | planned cells | tile 17,000, top 14,000 | tile 16,721 synthesized; top 35,899 synthesized (buffers and ties included) | closing-3 (4209c9d) |
-| DRC and LVS | clean | tile and top clean, the top with tiles and SRAMs as black boxes and without density rules; the strict antenna check finds one SRAM address net at 234 against 200 on Metal4 | closing-7 (cbfe16e); the antenna figure on closing-8's layout, which equals closing-7's |
+| DRC and LVS | clean | tile and top clean, the top with tiles and SRAMs as black boxes and without density rules; the strict antenna check on the merged top: **one gate input at 200.2** against 200, on an ordinary net (closing-8: an SRAM address net at 234) | closing-9 (5e2b847), antenna-strict |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 90.9%, mutants 93% and 90% (90% and 85% by its own bench alone, the figures a release counts); top 100% and 98.3%, mutants 93% and 85% | closing-7 (cbfe16e) |
-| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all, with the top fed along its TopMetal2 straps | closing-7 (cbfe16e), ir-drop |
-| idle power, standard cells | at most 15% of full load | 7.5% at the typical corner (13.225 mW against 177.390 mW), 7.4% at the slow corner (10.718 mW against 145.419 mW) | closing-7 (cbfe16e), idle-power |
+| static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all, with the top fed along its TopMetal2 straps | closing-9 (5e2b847), ir-drop |
+| idle power, standard cells | at most 15% of full load | 7.4% at the typical corner (13.039 mW against 177.057 mW), 7.3% at the slow corner (10.569 mW against 145.155 mW) | closing-9 (5e2b847), idle-power |
 
 The sign-off command times with its own copy of the cell Liberty. The flow,
 the flat-timing check and the hand-off timing views use the kit's copy,
@@ -103,23 +98,26 @@ the project's own check:
 
 | | |
 |---|---|
-| figure | 3.886 ns at u_tile3's registers (closing-7) against 3.0 ns; best 3.739 ns (closing-3) |
+| figure | 3.607 ns at a top register (closing-9) against 3.0 ns; 3.886 ns in closing-7 and closing-8 |
 | causes | the ECO balance raises every part to the latest one, and tops parts up by a fixed 0.125 ns step while the delay buffers took 0.137 ns on average on the first route's wires; the west trunk's second hop takes 0.55 ns on a detour; the inferred clock gates' parts carry a second tree |
-| attempts | six: stock tree, own trunk and regional taps, each tile its own part, SRAM copies in the balance, the west trunk on TopMetal1 and TopMetal2, the balance without the tree-stage buffers (run records *top-closure-1* to *top-closure-4* and *closing-7*) |
+| attempts | six: stock tree, own trunk and regional taps, each tile its own part, SRAM copies in the balance, the west trunk on TopMetal1 and TopMetal2, the balance without the tree-stage buffers (run records *top-closure-1* to *top-closure-4* and *closing-7*); closing-9 gave 3.607 ns with the same tree scripts, its ECO balance target 0.249 ns below closing-8's, for a cause not analysed |
 | next | the balance at each part's measured buffer delay, tried on a branch that did not land (its change is described in run record *top-balance-step-1*): through its final stage the tile pins read 2.192 to 2.279 ns against closing-7's 2.260 to 2.366 ns, an estimated 3.80 ns at the tiles' registers, with no sign-off run yet (run record *top-balance-step-1*) |
 
 Known limitations, each with its record:
 
-- The layout of closing-7 and closing-8 fails the strict antenna check on
-  one SRAM address net (234 against 200 on Metal4). The flow's fix has
-  not been through a full run yet, so no top layout has passed that check.
-
+- The strict antenna check fails on one gate input of closing-9's top
+  (`_54605_`, A1, a ratio of 200.2 against 200 after TopMetal1), on a
+  195 um net up to TopMetal2 from a buffer. `check_antennas` reads 199.49
+  there, so the flow's repair leaves it. A diode beside that pin, placed by
+  an ECO on the routed database, is the next step and was not made (run
+  record *closing-9*).
 - Fed only at the ends of its TopMetal2 straps, which is all that the LEF
   allows, the top's VDD drops 2.14% (closing-7), over its 2.0% share. With
   the tile's 0.11% the sum, 2.25%, stays within the 3% per rail (run record
   *top-ir-end-feed-1*).
-- The merged GDS was not checked as one, density was not checked, and the
-  block has no metal fill while its LEF blocks every layer.
+- The merged GDS was checked as one only by the strict antenna check,
+  density was not checked, and the block has no metal fill while its LEF
+  blocks every layer.
 - The hand-off Liberty's clock tree attributes do not give the measured
   latest arrival, and no scan DEF is handed over (integration notes).
 - Design review cases 14 and 15 (root-gate enables, cross-die histogram
