@@ -1,7 +1,7 @@
 # Sampler top: its own floorplan and placement, with the tile and the SRAMs as macros
 
 .PHONY: top top-synth top-floorplan top-place tile-views top-check-floorplan top-signoff-early \
-    top-cts top-global-route top-route top-eco top-eco-route top-eco-electrical top-final top-views top-scan-sdc top-signoff-backend
+    top-cts top-global-route top-route top-eco top-eco-route top-eco-electrical top-eco-antenna top-final top-views top-scan-sdc top-signoff-backend
 
 top:
 	$(MAKE) DESIGN=esm_sampler top-place top-check-floorplan top-signoff-early
@@ -106,11 +106,23 @@ top-eco-electrical: top-eco-route
 	    "$(platform_settings) $(eco_electrical_settings) TOOL_VERSIONS" \
 	    $(OPENROAD) flow/esm_sampler/eco_electrical.tcl
 
+# Diodes for the gates that the strict antenna check lists, only their nets
+# routed again
+export ANTENNA_ECO_CELLS = flow/esm_sampler/antenna_eco_cells.txt
+eco_antenna_settings = DESIGN SDC_FILE MACRO_LEFS MACRO_SLOW_LIBERTY MACRO_FAST_LIBERTY SIGNAL_LAYER_RANGE CLOCK_LAYER_RANGE \
+    GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_ECO_CELLS FILL_CELLS DETAILED_ROUTE_ITERATIONS
+
+top-eco-antenna: top-eco-electrical
+	@$(STAGE) $(BUILD)/5_6_eco_antenna.odb \
+	    "$(BUILD)/5_5_eco_electrical.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/eco_common.tcl flow/esm_sampler/eco_antenna.tcl $(ANTENNA_ECO_CELLS) $(SDC_FILE) $(level_files) $(kit_files) $(macro_files)" \
+	    "$(platform_settings) $(eco_antenna_settings) TOOL_VERSIONS" \
+	    $(OPENROAD) flow/esm_sampler/eco_antenna.tcl
+
 # The GDS is streamed from the final DEF with the SRAMs' and the tiles' GDS
 # merged in, and the picture is drawn from the GDS
-top-final: top-eco-electrical
+top-final: top-eco-antenna
 	@$(STAGE) $(BUILD)/6_final.odb \
-	    "$(BUILD)/5_5_eco_electrical.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/final.tcl flow/esm_sampler/gds.py flow/gds_image.py $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES) $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)" \
+	    "$(BUILD)/5_6_eco_antenna.hash flow/load.tcl flow/tree.tcl flow/esm_sampler/clock_tree.tcl flow/esm_sampler/net_names.tcl flow/esm_sampler/final.tcl flow/esm_sampler/gds.py flow/gds_image.py $(SDC_FILE) $(level_files) $(kit_files) $(macro_files) $(RCX_RULES) $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)" \
 	    "$(platform_settings) $(final_settings) TOOL_VERSIONS" \
 	    sh -c "$(OPENROAD) flow/esm_sampler/final.tcl && \
 	        $(PYTHON_EXE) flow/esm_sampler/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(DESIGN) $(LAYER_MAP) $(CELL_GDS) '$(MACRO_GDS)' $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) && \

@@ -5,7 +5,7 @@ source flow/esm_sampler/views.tcl
 source flow/esm_sampler/clock_tree.tcl
 source flow/esm_sampler/net_names.tcl
 
-read_db $build/5_5_eco_electrical.odb
+read_db $build/5_6_eco_antenna.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
