@@ -9,18 +9,18 @@ GDS, so the chip places and connects only this one block. The ports and
 their behaviour are given in *Mallorca-ESM sampler interface*, and the
 design and its budgets in *Mallorca-ESM sampler specification*.
 
-The block is not signed off. In the last closing run, closing-9, the
+The block is not signed off. In the last closing run, closing-10, the
 sign-off command gave SIGNOFF PASS at both levels, the tile and the top. Of
 the project's own checks in the same run, the four-state runs (xcheck),
 scan-sim, flat-timing (the skew across the compute domain included),
-final-layout, ir-drop and idle-power passed, and insertion-delay (3.607 ns)
-and the strict antenna check (one gate input at 200.2 against 200) failed.
-The hand-off views of the current flow are closing-9's. The measured figures
+final-layout, ir-drop, idle-power and the strict antenna check passed, and
+insertion-delay (3.607 ns) failed. The hand-off views of the current flow
+are closing-10's, which is closing-9's layout with three more diodes. The measured figures
 below come from closing-7 and its build unless a figure names another run,
 and were not measured again on closing-9's layout, which differs from
 closing-7's by its diodes at the SRAM inputs and the routing around them.
-The run record closing-9 holds its clock arrivals, slacks and the report
-lines behind them. The README lists the open misses.
+The run records closing-9 and closing-10 hold their clock arrivals, slacks
+and the report lines behind them. The README lists the open misses.
 
 Hand-off views
 --------------

@@ -673,3 +673,16 @@ utilization follows the specification's definition for each level.
      - 0
      - 673,536
      - :doc:`closing-9`
+   * - closing-10 (top)
+     - ``esm_sampler``
+     - closing-9's sized top with the antenna ECO stage at commit 749f861
+       (three diodes at ``_54605_``), final stage, SIGNOFF PASS (30
+       checks), both levels; own checks as closing-9's but the strict
+       antenna check passes; hand-off
+     - +0.224
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 673,552
+     - :doc:`closing-10`

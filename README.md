@@ -15,28 +15,31 @@ interleaved stream at lags 0 to 15. It is hardened in two levels: the top
 
 ## Status
 
-The design is not signed off. One target of the specification is missed:
-the clock insertion delay is 3.607 ns against the 3.0 ns budget for the
-chip. One net breaks the kit's antenna rule by a small margin: the strict
-antenna check reads a ratio of 200.2 against 200 at one gate input. Every
-other target is met in the last closing run, closing-9 (commit 5e2b847), a
-`make signoff` from an empty build folder, as its checks measure it. Under
-the only supply feed that the LEF allows, the top's share of the IR drop is
-exceeded (see the known limitations). closing-9 gave:
+The design is not signed off, because one target of the specification is
+missed: the clock insertion delay is 3.607 ns against the 3.0 ns budget for
+the chip. Every other target is met in the last closing run, closing-10
+(commit 749f861), as its checks measure it. closing-10 is closing-9, a
+`make signoff` from an empty build folder at commit 5e2b847, with an ECO
+stage that gives one gate a diode at each input. Under the only supply feed
+that the LEF allows, the top's share of the IR drop is exceeded (see the
+known limitations). closing-10 gave:
 
 - `esm_tile`: **SIGNOFF PASS**, 28 checks. Setup +0.229 ns, hold +0.110 ns.
-- `esm_sampler`: **SIGNOFF PASS**, 30 checks. Setup +0.223 ns at the slow
+- `esm_sampler`: **SIGNOFF PASS**, 30 checks. Setup +0.224 ns at the slow
   corner, hold +0.104 ns at the fast corner.
 - The project's own checks: the four-state runs, the scan shift through every
-  chain, flat timing, the final layout checks, the summed IR drop and the idle
-  power pass. The insertion-delay and strict antenna checks fail.
+  chain, flat timing, the final layout checks, the summed IR drop, the idle
+  power and the strict antenna check pass. The insertion-delay check fails.
 
 closing-9 is the first run with a diode at every SRAM input. The layout of
 closing-7 and closing-8 broke the antenna rule on an SRAM address net (a
 cumulative ratio of 234 on Metal4 against 200), which neither the sign-off
 command, `check_antennas` nor the kit's antenna deck shows. The strict
 antenna check (`make antenna-strict`) counts a driver or diode only from the
-metal that joins it, and finds no fault at a macro edge in closing-9.
+metal that joins it. In closing-9 it found no fault at a macro edge and one
+gate input of an ordinary net at 200.2, which `check_antennas` reads at
+199.49. The ECO stage of closing-10 gives that gate its diodes, and the
+check then finds no item.
 
 Release 1.3 is commit 747a6f3, on closing-7's outputs (the release record
 *release-1.3*). The earlier releases are commits 4aceb98 (release-1.0, on
@@ -52,15 +55,19 @@ closing-6). The repository carries no git tags for them.
 | closing-7 | cbfe16e | top-cts-4's ECO stage and closing-3's tile, whose stage inputs hash the same at cbfe16e | ECO rounds, sizing and final stage of the top, sign-off of both levels, own checks, hand-off views |
 | closing-8 | 52890bb | an empty build folder in a fresh clone, stage inputs as at cbfe16e | every stage of both levels, with closing-7's figures at every stage compared |
 | closing-9 | 5e2b847 | an empty build folder | every stage of both levels, the top at 12 threads with diodes at every SRAM input, sign-off, own checks and hand-off views |
+| closing-10 | 749f861 | closing-9's sizing stage (5_5) and tile | the antenna ECO stage and final stage of the top, sign-off of both levels, own checks, hand-off views; the own checks' figures equal closing-9's |
 
 A stage is reused only when the hash of its inputs (scripts, settings, kit
 files, tool versions and the previous stage's hash) is unchanged. closing-9
-built both levels, signed them off and ran the own checks in 3 h 10 min of
-run time (the tile at 8 threads, the top at 12).
+built the tile in 11 min at 8 threads, and the top, from its placement to
+the hand-off views, in 2 h 2 min at 12 threads with the tile's sign-off
+beside it.
 
 ## Targets and results
 
 Figures come from closing-9 unless the last column names another run.
+closing-10, which adds three diodes to closing-9's top, gave the same
+figures in every own check and in the tile's sign-off.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner
 for hold, with 5% OCV, 225 ps setup and 50 ps hold uncertainty, on
 extracted parasitics.
@@ -68,7 +75,7 @@ extracted parasitics.
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | compute clock, tile | 7.518 ns (133 MHz) | sign-off: setup +0.229 ns, hold +0.110 ns; kit Liberty (flow's final stage): setup +0.017 ns, hold +0.095 ns | closing-9 (5e2b847) |
-| compute clock, top | 7.518 ns (133 MHz) | sign-off: setup +0.223 ns, hold +0.104 ns, every corner and mode met; kit Liberty (flow's final stage): setup +0.138 ns, hold +0.080 ns | closing-9 (5e2b847) |
+| compute clock, top | 7.518 ns (133 MHz) | sign-off: setup +0.224 ns, hold +0.104 ns, every corner and mode met; kit Liberty (flow's final stage): setup +0.138 ns, hold +0.080 ns | closing-10 (749f861) |
 | flat timing across tile boundaries | setup and hold met | setup +0.023 ns, hold +0.220 ns slow and +0.080 ns fast (kit Liberty); every tile boundary met in both modes | closing-9 (5e2b847), flat-timing |
 | clock skew across the compute domain, tile registers and SRAM pins included | at most 0.6 ns | 0.419 ns slow (registers of both levels and SRAM pins 3.189 to 3.607 ns), 0.219 ns fast | closing-9 (5e2b847), flat-timing |
 | clock insertion delay (budget for the chip) | at most 3.0 ns | **3.607 ns** at the slow corner (a top register), top registers 3.280 to 3.607 ns, tile registers 3.189 to 3.605 ns, SRAM pins 3.295 to 3.514 ns; 1.725 ns fast | closing-9 (5e2b847), insertion-delay |
@@ -76,12 +83,12 @@ extracted parasitics.
 | latency, ADC input to corrected output | at most 5 cycles | 5 cycles | closing-9 (5e2b847), bench |
 | outline | top at most 4,892,700 um2, tile at most 496,300 um2 | top 3,829.44 x 1,277.64 um (4,892,646 um2), tile 680.16 x 729.54 um (496,204 um2) | closing-3 (4209c9d) |
 | tile utilization | 52% | 52.9% placed, 56.9% routed with the tree and repair | closing-3 (4209c9d) |
-| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 52.0% at the floorplan, 59.2% routed with the tree, repair and ECO (673,536 um2 of cells) | closing-9 (5e2b847) |
+| top utilization, (top cells + SRAMs) over the core less the tiles | 52% | 52.0% at the floorplan, 59.2% routed with the tree, repair and ECO (673,552 um2 of cells) | closing-10 (749f861) |
 | channels between tiles | at most 20 um | 10.08 um | closing-9 (5e2b847), final-layout |
 | tile pins lined up across each channel | within one track | 201 pin pairs on one track | closing-9 (5e2b847), final-layout |
 | TopMetal2 spacing beside lines over 5 um wide | 5 um | no TopMetal2 shape over 5 um wide | closing-9 (5e2b847), final-layout |
 | planned cells | tile 17,000, top 14,000 | tile 16,721 synthesized; top 35,899 synthesized (buffers and ties included) | closing-3 (4209c9d) |
-| DRC and LVS | clean | tile and top clean, the top with tiles and SRAMs as black boxes and without density rules; the strict antenna check on the merged top: **one gate input at 200.2** against 200, on an ordinary net (closing-8: an SRAM address net at 234) | closing-9 (5e2b847), antenna-strict |
+| DRC and LVS | clean | tile and top clean, the top with tiles and SRAMs as black boxes and without density rules; the strict antenna check on the merged top: no item (closing-9: one gate input at 200.2 against 200; closing-8: an SRAM address net at 234) | closing-10 (749f861), antenna-strict |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 90.9%, mutants 93% and 90% (90% and 85% by its own bench alone, the figures a release counts); top 100% and 98.3%, mutants 93% and 85% | closing-7 (cbfe16e) |
 | static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.11%, top 0.36%, 0.47% in all, with the top fed along its TopMetal2 straps | closing-9 (5e2b847), ir-drop |
 | idle power, standard cells | at most 15% of full load | 7.4% at the typical corner (13.039 mW against 177.057 mW), 7.3% at the slow corner (10.569 mW against 145.155 mW) | closing-9 (5e2b847), idle-power |
@@ -105,12 +112,11 @@ the project's own check:
 
 Known limitations, each with its record:
 
-- The strict antenna check fails on one gate input of closing-9's top
-  (`_54605_`, A1, a ratio of 200.2 against 200 after TopMetal1), on a
-  195 um net up to TopMetal2 from a buffer. `check_antennas` reads 199.49
-  there, so the flow's repair leaves it. A diode beside that pin, placed by
-  an ECO on the routed database, is the next step and was not made (run
-  record *closing-9*).
+- The antenna ECO stage names its gate (`_54605_`) in a list taken from
+  closing-9's strict antenna check. It stops when a listed gate is missing,
+  but a changed layout can bring other nets near the limit, which only the
+  strict check then shows, and the list must be taken again from it (run
+  records *closing-9* and *closing-10*).
 - Fed only at the ends of its TopMetal2 straps, which is all that the LEF
   allows, the top's VDD drops 2.14% (closing-7), over its 2.0% share. With
   the tile's 0.11% the sum, 2.25%, stays within the 3% per rail (run record
@@ -170,8 +176,9 @@ Other targets:
 | `make DESIGN=esm_tile final views` | tile to GDS and its LEF and Liberty views |
 | `make top` | top through placement, on the tile's final views |
 | `make own-checks` | the project's checks of targets that the sign-off command does not measure |
-| `make DESIGN=esm_sampler top-final` | top to GDS: regional clock taps, routing, the ECO on extracted parasitics, repair rounds on the ECO's routed wires, sizing on the kept round's wires, final stage |
+| `make DESIGN=esm_sampler top-final` | top to GDS: regional clock taps, routing, the ECO on extracted parasitics, repair rounds on the ECO's routed wires, sizing on the kept round's wires, the antenna ECO, final stage |
 | `make handoff` | hand-off views of both levels under `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, and a manifest of each level |
+| `make DESIGN=esm_sampler top-eco-antenna` | diodes at the inputs of the gates listed in `flow/esm_sampler/antenna_eco_cells.txt`, on the sized top; the final stage reads its database |
 | `make antenna-strict` | the kit's antenna deck, changed to count a driver or diode only from the metal that joins it, on the top's final GDS (`ANTENNA_GDS`, `ANTENNA_TOP` for another layout); over half an hour on the top |
 | `make ir-end-feed` | the top's static IR drop fed along its TopMetal2 straps and at their ends only, a probe for the integration notes |
 | `make pin-table` | the top's pin table in the integration notes, from its LEF view |
