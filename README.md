@@ -100,12 +100,13 @@ that a chip team sees in the views are the kit Liberty's.
 
 ## Open items
 
-The one row of `signoff/pending` is the clock insertion delay, measured by
-the project's own check:
+The first row of `signoff/pending` is the clock insertion delay, measured by
+the project's own check. The second is the top's IR drop under the feed that
+the LEF allows (see the known limitations).
 
 | | |
 |---|---|
-| figure | 3.607 ns at a top register (closing-9) against 3.0 ns; 3.886 ns in closing-7 and closing-8 |
+| figure | 3.607 ns at a top register (closing-9, 5e2b847, and closing-10, 749f861) against 3.0 ns; 3.886 ns in closing-7 (cbfe16e) and closing-8 (52890bb) |
 | causes | the ECO balance raises every part to the latest one, and tops parts up by a fixed 0.125 ns step while the delay buffers took 0.137 ns on average on the first route's wires; the west trunk's second hop takes 0.55 ns on a detour; the inferred clock gates' parts carry a second tree |
 | attempts | six: stock tree, own trunk and regional taps, each tile its own part, SRAM copies in the balance, the west trunk on TopMetal1 and TopMetal2, the balance without the tree-stage buffers (run records *top-closure-1* to *top-closure-4* and *closing-7*); closing-9 gave 3.607 ns with the same tree scripts, its ECO balance target 0.249 ns below closing-8's, for a cause not analysed |
 | next | the balance at each part's measured buffer delay, tried on a branch that did not land (its change is described in run record *top-balance-step-1*): through its final stage the tile pins read 2.192 to 2.279 ns against closing-7's 2.260 to 2.366 ns, an estimated 3.80 ns at the tiles' registers, with no sign-off run yet (run record *top-balance-step-1*) |
@@ -118,7 +119,7 @@ Known limitations, each with its record:
   strict check then shows, and the list must be taken again from it (run
   records *closing-9* and *closing-10*).
 - Fed only at the ends of its TopMetal2 straps, which is all that the LEF
-  allows, the top's VDD drops 2.14% (closing-7), over its 2.0% share. With
+  allows, the top's VDD drops 2.14% (closing-7, cbfe16e), over its 2.0% share. With
   the tile's 0.11% the sum, 2.25%, stays within the 3% per rail (run record
   *top-ir-end-feed-1*).
 - The merged GDS was checked as one only by the strict antenna check,
